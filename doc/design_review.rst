@@ -1,0 +1,234 @@
+============================
+margilan-sxe Design Review
+============================
+
+Before design work started, the specification was reviewed against the
+requirements by reviewers who had no part in writing it. They worked concrete
+cases through it step by step and recomputed its budgets, and reported only
+faults that they could show. The specification was then fixed. A second review
+of the port behaviour, the resets and the arithmetic followed and settled six
+further cases. The tables below keep the results. A run named ``test=NAME`` is
+a run of the top-level testbench.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 32 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A walk that pauses right after a list's last node (no crossbar credit,
+       or a host write takes the cycle) resumes from the held pointer, which
+       holds that node's unused next field. The next list is walked from a
+       wrong node for its whole length.
+     - serious
+     - The held address register takes the address that the walk meant to
+       issue, which is the staged head at a list boundary. The staged list is
+       kept until its first read issues.
+     - ``test=walk_pause``, with a credit pause and a host node write forced
+       at every position of lists of length 1, 2 and 3
+   * - R2
+     - Credits returned while the core domain is in reset, or during its
+       synchronizer delay, are lost. The counters restart at zero, so a
+       destination can stop for good, with all lanes behind it.
+     - serious
+     - Output ``dst_link_up``, high while the core domain is out of reset.
+       The pricing cluster returns credits only while it is high and clears
+       its count when it falls.
+     - ``test=core_reset``, with a core reset alone in mid-traffic and credits
+       returned in the first cycle after ``dst_link_up`` rises
+   * - R3
+     - A core reset alone drops a posted node write already answered OKAY,
+       clears a staged upper node part so that the commit writes zeros into
+       the next pointer, or tears read data while its acknowledge is being
+       synchronized.
+     - serious
+     - Only the handshake flops of the bridge are reset. The held address and
+       data, ``NODE_HI`` and the read data carry no reset, and a transfer in
+       flight completes after the reset. A new access during the reset gets
+       ERROR.
+     - ``test=bridge_reset``, with a core reset in each cycle of a write and
+       of a read handshake, table contents and read data checked
+   * - R4
+     - A message dispatched before its list's head is rewritten still holds
+       the old head and can wait behind a withheld credit. Old nodes reused
+       for another list are walked with the first message's price and tag.
+     - serious
+     - Per-lane ``RETIRED`` count in status, and the node reuse rule of the
+       interface specification.
+     - ``test=list_rewrite``, which rewrites a list while a message for it
+       waits and reuses the nodes once the rule allows
+   * - R5
+     - With synchronous resets, flops behind a clock gate whose enable is 0
+       are never clocked during reset and keep random values (queue pointers,
+       counters).
+     - serious
+     - A gate in front of flops that reset includes the domain's synchronized
+       reset in its enable. The minimum reset length allows for the gate.
+     - Gate-level simulation from random start states in sign-off, and the
+       four-state reset check
+   * - R6
+     - Nine lanes cannot each send one event per cycle into eight
+       destinations (at most 8/9), and a fifth lane column does not fit a
+       band.
+     - serious
+     - ``LANES`` is limited to 4 to 8. Any count other than 8 gets its outline
+       and bands derived again and reviewed before the outline is frozen.
+     - First synthesis cell count and the ``LANES`` choice, in the run table
+   * - R7
+     - With random destinations, head-of-line blocking at each lane's single
+       FIFO limits an 8x8 input-queued crossbar to about 0.62 of full rate,
+       about 4.9 events per cycle. A workload that never makes two lanes meet
+       at a destination would not show this.
+     - serious
+     - Traffic spread across destinations is defined as no two lanes
+       targeting one destination in the same cycle, and the workload is built
+       that way. A second run measures the random rate, which the interface
+       specification states.
+     - ``test=workload`` (events per lane per cycle) and ``test=random_dest``
+       (printed rate)
+   * - R8
+     - The 3:1 outline at 60% utilization is only just tall enough for two
+       node-memory bands and the central band. A smaller synthesized area
+       makes it too short.
+     - serious
+     - The outline's height has a floor set by the macro stack. If the area
+       comes out smaller, the central band gives up height first.
+     - Floorplan check of outline, aspect and utilization, and the first
+       placement
+   * - R9
+     - With the message FIFO in the central band, two crossings from the walk
+       controller, lists of one or two nodes leave a bubble between lists.
+     - minor
+     - The message FIFO sits in the lane column beside the walk controller.
+     - ``test=short_lists``, which checks the issue rate of each lane on lists
+       of length 1, 2 and 3
+   * - R10
+     - After a credit gap, the queue must read the entry being written in the
+       same cycle, which the register file leaves undefined.
+     - minor
+     - Two-entry output stage. The queue's memory model returns X for a read
+       of the address being written.
+     - ``test=credit_gaps``, with gaps at every queue depth, and the model's
+       X check
+   * - R11
+     - In the halted-series revision, a halted last leg takes a last-leg flag
+       with it, and a fully halted list emits nothing that closes it.
+     - minor
+     - The event carries no last-leg flag. A fully halted message emits no
+       event and still counts as retired.
+     - ``test=eco_halt`` on the ECO revision, with the last leg and with all
+       legs halted
+   * - R12
+     - The first message after a core reset counts as a sequence gap.
+     - minor
+     - The first message after a core reset sets the expected number.
+     - ``test=seq_reset``, a core reset followed by messages, gap count
+       checked
+   * - R13
+     - A lane number at or above ``LANES`` finds no message FIFO, and the
+       dispatcher waits for it forever.
+     - minor
+     - Such messages are dropped and counted as malformed. The lane field is
+       4 bits wide.
+     - ``test=lane_range``, with each lane number from 0 to 15
+   * - R14
+     - The central band carries about 1.8 W/mm2. Fed at one point per bump at
+       a 50 um bump pitch, its drop reaches the whole 3% budget.
+     - minor
+     - Each bump is modelled as feed points along its pad's width, and bumps
+       sit over the central band.
+     - Sign-off IR drop in the first full pass
+   * - R15
+     - A flat level of 82,000 cells was estimated at about 140 minutes to
+       GDS, from OpenROAD's run time.
+     - not a fault
+     - None needed. The router in use took about three minutes for 80,000
+       cells on the build machine.
+     - CI run time recorded in the first landing with the flow
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 32 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Applied to all gates, the R5 fix opens the gates of unreset storage
+       during a core reset. The multiplier tables, ``NODE_HI`` and the held
+       read data then capture whatever is on their inputs.
+     - serious
+     - A gate in front of unreset storage opens only for its write
+       enable, which is forced low during the domain's reset. No gate serves
+       both kinds of storage.
+     - ``test=core_reset``, with multipliers, ``NODE_HI`` and a read in
+       flight checked across the reset
+   * - C2
+     - After a core reset the pricing cluster returns its whole pool,
+       although events sent before the reset still fill part of its buffer.
+       The block can then send more events than the cluster has room for.
+     - serious
+     - After ``dst_link_up`` rises the cluster returns one credit per free
+       entry. An entry that still holds an old event returns its credit when
+       it empties.
+     - ``test=core_reset``, with a cluster model that holds events through
+       the reset
+   * - C3
+     - The points at which a message counts as dispatched and as retired were
+       not fixed, nor how the counts compare across the 32-bit wrap. A message
+       that reads the old head before it is counted escapes the count that
+       the host reads, and its old nodes are reused under it.
+     - serious
+     - A message counts as dispatched when it reads its head entry and as
+       retired when its last node read issues, or when its empty list is
+       taken. Messages retire in dispatch order. Nodes are free once
+       RETIRED - D, as a signed 32-bit difference, is zero or more.
+     - ``test=list_rewrite``, including counts near the wrap
+   * - C4
+     - An address phase in the first cycles after ``fabric_rst_n`` rises
+       arrives while the slave's synchronized reset is still asserted. The
+       slave ignores it and the master sees OKAY for a write that is never
+       carried out.
+     - serious
+     - A small front end outside the synchronized reset answers such an
+       address phase with the two-cycle ERROR.
+     - ``test=fabric_reset``, with an access in each of the first cycles
+       after the reset ends
+   * - C5
+     - The rounding of the scaled price was not fixed. Halves of negative
+       products round differently under truncation, rounding away from zero
+       and rounding up, so the model and the RTL can disagree on any event
+       with an odd product.
+     - minor
+     - Add 2^(s-1), shift right arithmetically, then saturate. Halves round
+       toward plus infinity.
+     - ``test=scale_edges``, with the worked examples of the interface
+       specification and random prices, multipliers and scales
+   * - C6
+     - ``in_ready`` rises as soon as the core domain leaves reset, before the
+       host has loaded tables that carry no reset. The first messages walk
+       unknown lists.
+     - serious
+     - ``CTRL.INGRESS_ENABLE``, cleared by a core reset, holds ``in_ready``
+       low until the host sets it.
+     - ``test=ingress_enable``, with messages offered before and after the
+       bit is set and cleared
+
+Later changes
+=============
+
+Any later change to the architecture gets the same review before it is built,
+by reviewers who had no part in it, and its findings are added to these
+tables.

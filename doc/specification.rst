@@ -1,0 +1,805 @@
+==========================
+margilan-sxe Specification
+==========================
+
+margilan-sxe is the underlying-to-series expansion engine of the options feed
+handler. It takes decoded underlying and strategy messages from the feed
+decoder and expands each one into a derived event for every series or leg on
+the message's list. Eight lanes walk linked lists held in SRAM at one node per
+cycle, scale the message price for each node, and pass the events through an
+8x8 crossbar into eight destination queues. The queues drain over credit-based
+ports to the pricing cluster. An AHB-Lite slave on the fabric clock loads the
+tables and reads status. The chip carries four identical slices of the block,
+one per feed partition.
+
+The block is built in ASAP7 as one flat level named ``margilan_sxe``, with
+about 82,000 standard cells and 24 SRAM macros, and runs its core at 1.4 GHz.
+The lane's critical loop is local to its node memory, so nothing is gained by
+hardening the lane as a separate level. What you see at the ports, the data
+formats and the register map are given in the margilan-sxe Interface
+Specification.
+
+
+Operation
+=========
+
+A message names its list by a lane number and an index into that lane's head
+table. The ingress checks the message, reads the head entry and dispatches the
+message with the list head, length and price scale to the lane. The lane walks
+the list at one node per cycle. For each node it multiplies the message price
+by the multiplier that the node's code selects, rounds and saturates the
+result, and sends an event to the crossbar. The crossbar routes the event to
+the node's destination queue, and the queue sends it on the destination port
+once the pricing cluster has returned a credit. Underlying and strategy
+messages are expanded the same way.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Instances
+     - Contents
+   * - ``sxe_ingress``
+     - 1
+     - Input register and skid buffer, sequence check, lane decode, the eight
+       head tables, dispatch to the lanes under message credits
+   * - ``sxe_lane``
+     - ``LANES``
+     - Message FIFO, walk controller, node memory, multiplier table (16
+       entries of 16 bits in flops), scaler, event link, lane counters
+   * - ``sxe_scaler``
+     - 1 per lane
+     - Three-stage signed 32x16 multiply with rounding and saturation
+   * - ``sxe_crossbar``
+     - 1
+     - An input FIFO per lane, and a round-robin arbiter and output register
+       per destination
+   * - ``sxe_dest_queue``
+     - 8
+     - Queue memory, two-entry output stage, output register, credit counter
+   * - ``sxe_host_ahb``
+     - 1
+     - AHB-Lite slave in the fabric domain
+   * - ``sxe_host_bridge``
+     - 1
+     - Four-phase handshake between the clocks, with held address, write data
+       and read data
+   * - ``sxe_host_regs``
+     - 1
+     - Table writes, control and status in the core domain
+   * - ``margilan_sxe``
+     - top
+     - Unit instances, ``dst_link_up``, scan ports
+
+The memories, clock gates and synchronizers sit behind wrappers:
+``sxe_node_ram``, ``sxe_head_ram`` and ``sxe_queue_ram`` for the macros,
+``sxe_clock_gate`` for the integrated clock-gating cell, ``sxe_sync`` for a
+two-flop synchronizer and ``sxe_reset_sync`` for the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - Node memory, 2048 x 39
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - 8
+     - 27,096
+   * - Head table, 256 x 32
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 8
+     - 2,809
+   * - Destination queue, 64 x 64
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 8
+     - 1,873
+   * - Total
+     -
+     -
+     - 24
+     - 31,778
+
+The kit's behavioural models of some macros have wrong ports or none, so
+each wrapper's memory has a separate simulation model. A model returns X on
+its read data after a cycle with the enable low, and the register file returns
+X for a read of the address written in the same cycle. The design depends on
+neither.
+
+Lane count
+----------
+
+``LANES`` defaults to 8 and can be set from 4 to 8. It is set after the first
+synthesis to come nearest the 82,000-cell estimate. A lane with its share of
+the crossbar is about 9,000 cells, and four lanes give about 45,000. A ninth
+lane is not offered, because nine lanes cannot each send one event per cycle
+into eight destinations (at most 8/9 of full rate) and a fifth lane column does
+not fit a band of the floorplan. The crossbar has ``LANES`` inputs and always
+eight outputs. The floorplan below is drawn for eight lanes. Any other count
+needs its outline and bands derived again and reviewed before the outline is
+frozen.
+
+
+Pipeline and latency
+====================
+
+Latency is counted from the rising edge of ``core_clk`` that accepts a message
+(``in_valid`` and ``in_ready`` both high) to the edge that launches its first
+event on ``dst_valid``. It is measured on an idle block, with all FIFOs and
+queues empty, a credit held for the destination and no host write in progress.
+The specification's limit is 14 cycles. The pipeline below uses 11, which
+leaves 3 for transport registers that placement may call for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - 0
+     - Message captured in the input register
+   * - 1
+     - Lane decoded, dispatch credit taken, head-table address sampled
+   * - 2
+     - Head entry and message registered for the lane
+   * - 3
+     - List staged beside the walk controller, bypassing the message FIFO when
+       it is empty
+   * - 4
+     - Node memory samples the head address
+   * - 5
+     - Node word and its multiplier (16:1 select by code) registered
+   * - 6, 7
+     - Two multiplier stages
+   * - 8
+     - Shift, round and saturate, event registered in the lane
+   * - 9
+     - Event written into the crossbar input FIFO, bypassing it when empty
+   * - 10
+     - Arbitration, crossbar output register
+   * - 11
+     - Queue output register, bypassing an empty queue, drives ``dst_valid``
+       and ``dst_data``
+
+Transfers between floorplan regions are registered at both ends. A
+transport register added by placement goes on the dispatch link (edges 2 to
+3), the event link (edges 8 to 9) or the crossbar output (edges 10 to 11), and
+each one adds a cycle to the latency. The workload prints the latency of its
+first message as ``FIGURE latency_cycles N``, and N must not exceed 14.
+
+Walk loop
+---------
+
+The walk is the one single-cycle SRAM loop in the block. The next pointer,
+which sits in the node word's top bits, goes from ``rd_out`` through an
+address mux back to ``addr_in`` of the same memory. The mux selects the next
+pointer, the staged head of the next list, a held address, or the address of a
+host write. Its selects come only from registers, so the loop contains one mux
+level. The next list's head is staged while the current list is walked, so
+lists follow each other without a bubble.
+
+In each cycle in which the walk does not issue a read, the held address
+register takes the address that the walk meant to issue. That is the next
+pointer inside a list and the staged head at a list boundary. The staged list
+is kept until its first read issues. This is needed because the memory's read
+data is undefined after a cycle with the enable low, and a walk that paused
+after a list's last node must not resume from that node's unused next field.
+The list length bounds the walk, so a corrupt chain cannot hang a lane.
+
+The pins of the loop lie on the macro's west edge. The next-pointer outputs
+``rd_out[38:28]`` are between 49.8 and 67.5 um above the macro's lower edge
+and ``addr_in[10:0]`` between 140.6 and 158.4 um, so the loop carries 73 to
+109 um of wire along the lane column. Of the 693 ps that the core period
+leaves after setup uncertainty, the memory's access time (218 ps) and address
+setup (50 ps) take 268 ps, which leaves about 425 ps for the wire, the mux and
+its buffers. These memory figures come from a typical-only model and are
+estimates.
+
+
+Flow control and throughput
+===========================
+
+Flow control between floorplan regions uses credits, never a combinational
+ready. Two credit loops set the FIFO depths. Each loop below is counted in
+core cycles from the edge at which a credit is spent to the first edge at
+which the same credit can be spent again. Each register that the RTL or
+placement adds on the forward link or on the credit return lengthens the loop
+by one cycle, and the depths below leave room for that.
+
+Message credits
+---------------
+
+The ingress holds ``MSG_FIFO_DEPTH`` = 8 credits per lane, one per entry of the
+lane's message FIFO. The lane returns a credit each time a list leaves for the
+staged-list register, whether from the FIFO or by bypass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Step
+   * - 1
+     - Credit spent, head-table address sampled
+   * - 2
+     - Message registered for the lane
+   * - 3
+     - List staged or written into the FIFO, credit pulse launched
+   * - 4
+     - Credit pulse registered at the ingress
+   * - 5
+     - Credit count updated
+   * - 6
+     - Same credit spent again
+
+The loop is 5 cycles. A lane needs one message per cycle only when it walks
+lists of one node or empty lists, and 5 credits are enough for that. The
+depth of 8 leaves 3 cycles for added registers on the dispatch link or the
+credit return. The remaining entries absorb bursts of messages for a lane that
+is walking a long list. When the lane at the head of the ingress has no credit,
+``in_ready`` falls and messages for other lanes wait behind it.
+
+Crossbar credits
+----------------
+
+Each lane has a crossbar input FIFO of ``XBAR_FIFO_DEPTH`` = 16 entries. A lane
+issues a node read only while the free entries it knows of exceed the events in
+flight in its stages. The in-flight count is the sum of the lane's stage
+valid bits from the node read to the event register, so a leg dropped between
+the node read and the crossbar releases its entry without any credit repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Step
+   * - 4
+     - Node read issued, FIFO entry reserved
+   * - 5 to 8
+     - Node, two multiplier and event stages
+   * - 9
+     - Crossbar input FIFO written
+   * - 10
+     - Event moved to the crossbar output register, credit pulse launched
+   * - 11
+     - Credit pulse registered at the lane
+   * - 12
+     - Free-entry count updated
+   * - 13
+     - Same entry reserved again
+
+The loop is 9 cycles. With the 3 transport registers that the latency limit
+allows on the event link it becomes 12. The depth of 16 covers that and leaves
+4 more cycles for registers on the credit return, which runs the same distance
+as the event link but is not on the latency path. To check the loop on the
+RTL, walk a list of 16 or more nodes to an uncontended destination. The lane
+must issue a node read at each edge.
+
+Destination queues and credits
+------------------------------
+
+Each destination arbiter grants one lane per cycle, round-robin among the
+lanes whose FIFO head is for that destination, and only while the queue reports
+room for one more event. The room signal is registered and keeps a margin for
+the event already in flight to the queue. A queue holds 64 events in its
+memory and 2 in its output stage. The output stage keeps the queue memory off
+the path to the port, and it also means the queue never reads an entry in the
+cycle in which that entry is written.
+
+Each destination sends at most one event per cycle while it holds a credit
+from the pricing cluster. Credits are registered on entry, so a credit
+sampled at an edge can launch an event two edges later at the earliest. To run a
+destination at full rate, the cluster's pool for it must cover the cluster's
+turnaround plus these two cycles. The credit counter holds up to 127, which
+limits the pool to 127 per destination. When a queue fills, its arbiter stops
+granting, the lanes behind it stop on crossbar credits, and their walks pause.
+No event is dropped.
+
+Throughput
+----------
+
+The ingress link carries one message per cycle, so eight lanes at full rate
+need lists of eight or more nodes on average. Traffic is spread across
+destinations when no two lanes target one destination in the same cycle. The
+sustained workload is built that way, with the pricing cluster returning
+credits at full rate. It prints the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 48 16
+
+   * - Figure line
+     - Definition
+     - Goal
+   * - ``FIGURE events_per_lane_cycle X``
+     - Events at the destination ports, divided by ``LANES`` times the cycles
+       from the first to the last event
+     - at least 0.99
+   * - ``FIGURE latency_cycles N``
+     - The latency defined above, for the workload's first message
+     - at most 14
+
+With destinations drawn at random, an event waiting at the head of a lane's
+FIFO blocks the events behind it, so the block delivers well under eight events
+per cycle. That rate is measured separately and stated in the interface
+specification.
+
+Host writes take cycles from the traffic. A node write takes one node-memory
+cycle from its lane, and the walk resumes from its held address. A head write
+takes the head-table port from the dispatcher for one cycle. Each write needs a
+full handshake across the bridge, about 6 fabric cycles (15 ns, 21 core
+cycles), so a lane that the host loads without pause loses at most one cycle
+in 21.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - Core
+     - ``core_clk``
+     - 0.714 ns (1.4 GHz)
+     - 10 ns
+     - 21 ps
+     - 8 ps
+   * - Fabric
+     - ``fabric_clk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 75 ps
+     - 8 ps
+
+The two clocks are asynchronous in ``func``. Only the host path crosses
+between them. The bridge carries a request to the core and an acknowledge back,
+each through a two-flop synchronizer, and the core's reset state reaches the
+fabric side through a third. The held address, write data and read data change only while the
+receiving side is not using them, and they are read only after the
+synchronized handshake shows them stable, so they cross without
+synchronizers.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+     - Use
+   * - ``func``
+     - 0
+     - Rated, asynchronous
+     - Operation and scan capture
+   * - ``shift``
+     - 1
+     - Both 10 ns (100 MHz)
+     - Scan shift
+
+Each mode has a separate set of constraints. In ``shift`` the tester drives
+both clock ports at 100 MHz and ``scan_en`` is held at 1 by case analysis. Capture uses
+the functional clocks, so the ``func`` constraints time it.
+
+Resets
+------
+
+Each domain has an active-low reset port, ``core_rst_n`` and
+``fabric_rst_n``. Each is synchronized in its domain by a two-flop
+synchronizer that asserts its reset two cycles after the port falls and
+releases it two cycles after the port rises. Both clocks must run while a
+reset is asserted. Every flop resets synchronously, because no ASAP7 scan flop
+has an asynchronous reset.
+
+A reset clears the control state of its domain only. Storage that holds
+data and not control carries no reset, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - State
+     - Domain
+     - Core reset
+     - Fabric reset
+   * - Stage valid bits, FIFO and queue pointers, walk state, credit counters,
+       status counters, ``CTRL``, the link state behind ``dst_link_up``
+     - core
+     - cleared
+     - kept
+   * - Node memories, head tables, multiplier tables, ``NODE_HI``
+     - core
+     - kept
+     - kept
+   * - FIFO and queue data entries
+     - core
+     - kept
+     - kept
+   * - Bridge acknowledge
+     - core
+     - cleared
+     - kept
+   * - Bridge read data held for the fabric side
+     - core
+     - kept
+     - kept
+   * - AHB slave state, bridge request
+     - fabric
+     - kept
+     - cleared
+   * - Bridge held address and write data
+     - fabric
+     - kept
+     - kept
+
+Because only the handshake flops of the bridge are reset, a posted write or a
+read in flight when the core domain resets completes after the reset ends. The
+four-phase handshake returns to idle from either side's reset. After a fabric
+reset the core side sees the request fall and drops its acknowledge. After a
+core reset a request still held by the fabric side is served again, which is
+harmless because a repeated table write or status read changes nothing.
+
+No port accepts a transfer while the logic behind it is in reset.
+``in_ready``, ``dst_valid`` and ``dst_link_up`` are low and returned credits
+are ignored. The host path answers with ERROR. The interface specification
+gives the cycle-level rules.
+
+Minimum reset length
+--------------------
+
+A reset must last long enough for its synchronizer and clock gates to act,
+and for the other domain to see it through the bridge. The fabric side must see
+a core reset so that it answers new accesses with ERROR. The core side must see
+a fabric reset and drop its acknowledge before the fabric half leaves reset, so
+that the first handshake after the reset starts from idle. The table counts each
+step in cycles of the clock that performs it. A synchronizer crossing takes at
+most 3 cycles of the receiving clock, one to capture and two to settle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Core reset
+     - Fabric reset
+   * - Reset synchronizer asserts
+     - 2 core
+     - 2 fabric
+   * - Clock gates open for the reset
+     - 1 core
+     - 1 fabric
+   * - Clearing edge
+     - 1 core
+     - 1 fabric
+   * - Other domain sees the reset (core state copy, or request falls)
+     - 3 fabric
+     - 3 core
+   * - Core drops its acknowledge
+     -
+     - 1 core
+   * - Fabric side sees the acknowledge fall
+     -
+     - 3 fabric
+   * - Total
+     - 4 core + 3 fabric
+     - 7 fabric + 4 core
+   * - At rated clocks
+     - 10.4 ns
+     - 20.4 ns
+
+The specification's rule covers both resets with one figure. Hold each reset
+asserted for at least 32 ``core_clk`` cycles and at least 8 ``fabric_clk``
+cycles, whichever is longer in time. At the rated clocks that is 32 core
+cycles, or 22.9 ns. The rule covers the longer need, 7 fabric and 4 core
+cycles, at any ratio of the clocks. If the 32 core cycles are the longer term,
+a core cycle is at least a quarter of a fabric cycle, so 28 of them cover the 7
+fabric cycles and 4 remain. If the 8 fabric cycles are the longer term, a
+fabric cycle is longer than 4 core cycles, so the eighth covers the core part.
+The margin over the core domain's need of 4 cycles leaves room for a registered
+reset distribution to the lane columns. The testbench applies resets of this
+length.
+
+Clock gating
+------------
+
+Clock gates are instances of ``sxe_clock_gate``, a latch-based integrated
+clock-gating cell whose test enable is ``scan_en``. The gates follow these
+rules.
+
+#. A gate in front of flops that reset has the enable ``own_enable | rst``, so
+   the flops behind it are clocked while their domain's reset is asserted.
+   Without this, flops behind a closed gate keep random values through the
+   reset.
+#. A gate in front of unreset storage opens only for that storage's write
+   enable, and the write enable is forced low while the domain's reset is
+   asserted. A core reset therefore never writes the multiplier tables,
+   ``NODE_HI`` or the held read data.
+#. A gate serves either flops that reset or unreset storage, never both.
+#. Gates that synthesis infers take the flop's whole load condition as their
+   enable. That condition contains the synchronous reset, so they meet rule 1.
+
+Scan
+----
+
+Full scan is inserted after synthesis. Flops are swapped for SDFH scan flops
+after the floorplan and stitched by location after global placement. There are
+16 chains, none of which crosses a clock domain, so no lock-up latches are
+needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Scan in
+     - Scan out
+   * - 0 to 14
+     - core
+     - ``scan_in[14:0]``
+     - ``scan_out[14:0]``
+   * - 15
+     - fabric
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+
+The core flops are divided evenly among chains 0 to 14. In the RTL the scan
+ports are present, ``scan_in`` is unread and ``scan_out`` is tied low.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is tall, near 3:1, and sits between two neighbouring blocks. It
+is set at RTL freeze from the synthesized cell area, scan flops included, plus
+the 31,778 um2 of macros at a starting utilization of 60%.
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + 31\,778\ \mu m^2}{0.60}, \qquad
+   H = \max\left(\sqrt{3 A_{core}},\ H_{min}\right), \qquad
+   W = \max\left(\frac{A_{core}}{H},\ W_{min}\right)
+
+Both sides are rounded up to whole placement rows (0.27 um) and sites
+(0.054 um). The planned outline is 156 um wide and 468 um tall (73,008 um2),
+which corresponds to 12,027 um2 of cells. It stays planned until synthesis.
+Each further 1,000 um2 of cells adds about 5.3 um of height and 1.8 um of
+width.
+
+The height must hold the macro stack of two node-memory bands and the central
+band, and the width must hold four lane columns, so :math:`H_{min}` and
+:math:`W_{min}` are derived from the macros below. If the area comes
+out smaller than planned, the central band gives up height first and the aspect
+stays near 3:1.
+
+Bands
+-----
+
+A node-memory band holds four node memories side by side, each with its lane's
+logic column on its west side. The macro is 166.6 um tall. A halo of six rows
+(1.62 um) above and below gives 169.8 um, which rounds up to 630 rows, so a
+band is 170.1 um tall. Its width is four times the macro's 20.33 um plus a
+logic column of about 16 um, 145.3 um, so :math:`W_{min}` is about 146 um.
+
+The central band holds two rows of four head tables on its west side. The head
+table is 42.0 um tall, so the two rows and their halos need 90.5 um, which is
+the central band's floor. The queues (28.0 um tall) sit in two rows as well
+and need less. At the planned outline the central band is 468 - 2 x 170.1 =
+127.8 um tall. :math:`H_{min}` is therefore 430.7 um. At 3:1 the width floor
+binds first. Below about 6,600 um2 of cells the outline stops shrinking at
+about 146 x 438 um, and the utilization falls below 60%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Region
+     - Height
+     - Contents
+   * - North band
+     - 170.1 um
+     - Lanes 0 to 3, west to east, each a logic column of about 16 um west of
+       its node memory
+   * - Central band
+     - 127.8 um (planned)
+     - The input register and dispatcher in the west, between two rows of
+       head tables (lanes 0 to 3 in the north row, 4 to 7 in the south row).
+       The crossbar input FIFOs and arbiters, the host slave, bridge and
+       status in the middle. The queues in the east in two rows (destinations
+       0 to 3 north, 4 to 7 south), with the credit counters and output
+       registers
+   * - South band
+     - 170.1 um
+     - Lanes 4 to 7, arranged as in the north band
+
+The macros stay in the library orientation (R0), with all their pins on the
+west edge on M4. In each lane column the message FIFO and walk controller sit
+beside the address pins at the top of the macro, and the scaler beside
+``rd_out`` at the bottom. Because the macros are not flipped, the north band
+faces the central band with the macro's ``rd_out`` end and the south band with
+its address end. In the north band the message link therefore runs the height
+of the column and the event link is short, and in the south band the reverse
+holds. No crossbar wire runs more than about 150 um.
+
+The crossbar input FIFOs are the largest group of cells in the central band,
+8 x 16 entries of 67 bits (event and destination), 8,576 flops or about
+3,100 um2 as scan flops. At the planned outline the central band offers about
+15,300 um2 beside its macros.
+
+Channels beside macro pins get placement blockages. Each SRAM input needs room
+for about five hold buffers close to its pin.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Pins
+     - Layer
+     - Span
+   * - West
+     - Ingress
+     - 130
+     - M4
+     - Central band
+   * - East
+     - Destinations, credits, ``dst_link_up``
+     - 529
+     - M4
+     - Central band
+   * - South
+     - AHB-Lite
+     - 90
+     - M5
+     - Any
+   * - South
+     - Clocks, resets, scan
+     - 37
+     - M5
+     - Any
+
+The ingress and destination pins lie within the central band, next to the
+registers that serve them, so every core port register sits under one branch
+of the clock tree. The east edge is the densest. Its 529 pins in the 127.8 um
+of the central band are 0.24 um apart, five M4 tracks, and M6 can take some of
+them if the band shrinks. The north edge has no pins.
+
+Routing layers
+--------------
+
+Signals route on M1 to M7. M8 and M9 carry power only. The macros obstruct M1
+to M4, so M5 to M7 run over them. A lane column carries about 250 signals
+between its lane and the central band: the message link (73), the event link
+(68), the two credit returns, the host's node and multiplier writes (72) and
+the status select and read data (35). At the lane pitch of 36.3 um the
+vertical layers M5 and M7 offer about 1,320 tracks, so these signals use under
+a fifth of them before the power straps take their share.
+
+
+Power grid and bumps
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layers
+     - Role
+   * - M1, M2
+     - Rails along the placement rows
+   * - M5, M6
+     - Straps over the cells and the macros. The macros' M4 supply pins join
+       the M5 straps that cross them
+   * - M8, M9
+     - Mesh that carries the current from the bumps
+
+The specification's limit on static drop is 3% per rail, 18.9 mV at the slow
+corner's 0.63 V. The analysis takes 3 mW per node memory, 1 mW per head table
+and 1.5 mW per queue, 44 mW of macros in total. The central band is the
+densest region, with 20 mW of head tables and queues and most of the flops.
+At an estimated 1.8 W/mm2 over its 0.020 mm2 it draws about 36 mW.
+
+The grid is fed at points on the M9 straps that stand for the chip's bump
+array. The block assumes VDD and VSS bumps alternating on a 50 um square pitch
+with pads 25 um wide. The array is centred on the block, which at the planned
+outline puts three columns at x = 28, 78 and 128 um and nine rows from
+y = 34 um to 434 um. Three of these rows (y = 184, 234 and 284 um) fall over
+the central band. Each bump is modelled as feed points on each M9 strap of
+its net that passes under its pad, not as a single point. By estimate, a
+single point per bump at this pitch would use the whole 3% budget in the
+central band. The
+bump pitch and pad width are the block's assumptions and must be confirmed with
+chip integration.
+
+
+Clock plan
+==========
+
+``core_clk`` enters at the middle of the south edge and runs on a trunk on the
+upper signal layers, over the south band, to the centre of the central band.
+From there a tree covers the central band, and one branch runs up each lane
+column in both bands. The SRAM clock pins hang on the register tree. The node
+memory's clock pin is near its top edge, at the far end of a north-band column
+and next to the central band in the south band. Clock gates sit at the leaves,
+beside the flops they gate. All core port registers are in the central band,
+under the central part of the tree.
+
+``fabric_clk`` also enters on the south edge and feeds a small tree at the host
+logic in the central band. Both trees also carry the scan shift clocks.
+
+
+Halted-series ECO provisions
+============================
+
+The base revision emits every leg. A later revision, built as an ECO on the
+routed base database, drops a leg whose reserved node bit (bit 0) is set from
+the lane's emit valid and crossbar request, and sets a sticky per-lane status
+bit in ``LANE_FLAGS``. The base revision provides for it as follows.
+
+* The reserved bit's ``rd_out[0]`` pin is left unconnected. It is the lowest
+  output pin of the macro, beside the node stage.
+* The node stage's valid bit is a single flop that the ECO gates with that pin.
+  Crossbar credits follow the stage valid bits, so a dropped leg frees its FIFO
+  entry and the walk keeps its full rate.
+* The status read path has a reserved bit per lane that reads 0.
+* The event carries no last-leg flag, so dropping the last leg of a list needs
+  no repair. A message whose legs are all dropped emits no event and is still
+  counted as retired.
+* Each lane column keeps free sites beside its node stage and beside the status
+  read path.
+
+The ECO needs about six cells per lane (the gate, the sticky flop and its set
+logic, and the status bit) and a few in the status path, about 60 in all, well
+within the 300 cells that the specification allows. The new flops join
+existing clock leaves and scan chains.
+
+
+Port timing and sign-off
+========================
+
+Timing is checked at SS, 0.63 V, 100 C with on-chip variation, and hold also at
+FF, in both modes. The port budgets below apply in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+   * - Ingress (``in_valid``, ``in_data``)
+     - 320 ps input delay
+   * - Credit returns (``dst_credit``)
+     - 355 ps input delay
+   * - Destination ports and ``dst_link_up``
+     - 285 ps output delay
+   * - AHB-Lite
+     - 1.25 ns input and output delay
+
+Min delays at the ports are 0. ``in_ready`` leaves a register and takes the
+destination ports' output delay. Inputs are driven by ``BUFx4_ASAP7_75t_L``
+and outputs load 4 fF. SLVT cells may make up at most 28% of the cells, and LVT
+cells are not restricted.
