@@ -1,0 +1,23 @@
+// Integrated clock gate model
+
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  // latch the enable while the clock is low
+  /* verilator lint_off LATCH */
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched <= ENA | SE;
+    end
+  end
+  /* verilator lint_on LATCH */
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
