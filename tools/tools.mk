@@ -1,0 +1,39 @@
+# Tool set
+
+# tools
+SYNTHESIS := gatesyn
+LAYOUT_EXE := $(shell command -v laypnr)
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+TOOL_VERSIONS := $(shell $(SYNTHESIS) --version; $(LAYOUT_EXE) --version; $(SIMULATOR) --version; $(EQUIVALENCE) --version)
+
+# checks by simulation and equivalence
+-include tools/sim_checks.mk tools/eqcheck.mk
+
+# synthesis
+# $(1) output folder, $(2) lane count
+define run_synthesis
+mkdir -p $(1)
+$(SYNTHESIS) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) 2>&1 | tee $(1)/synthesis.log
+endef
+
+# lint
+# $(1) top, $(2) models of library cells and macros, $(3) sources. The cells stay black boxes, so that the clock
+# gate's latch does not trip the rule against latches.
+define run_lint
+$(SYNTHESIS) lint --top $(1) --rules chip --no-latches --no-async --rising-only --no-three-state \
+    $(foreach model,$(2),--blackbox $(basename $(notdir $(model))) --ours $(model)) $(3)
+endef
+
+# simulation
+# $(1) file list, $(2) bench top, $(3) log, $(4) plusargs
+define run_simulation
+$(SIMULATOR) sim -f $(1) --top $(2) --seed 1 $(4) 2>&1 | tee $(3)
+endef
+
+# equivalence of a netlist to the RTL
+# $(1) netlist
+EQUIVALENCE_FILES := tools/eqcheck.mk tools/eqcheck_job.yaml tools/eqcheck_reference.tcl
+define run_equivalence
+$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(1)
+endef
