@@ -1,0 +1,122 @@
+# margilan-sxe build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+LANES ?= 8
+
+include tools/tools.mk
+
+# sources
+RTL_FILES := rtl/sxe_pkg.sv $(filter-out rtl/sxe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CELL_MODELS := $(sort $(wildcard rtl/models/*.v))
+BENCH_FILES := model/sxe_model.sv tb/sxe_tb.sv
+BENCH_INCLUDES := $(sort $(wildcard tb/*.svh))
+FUNC_SDC := constraints/margilan_sxe_func.sdc
+SIGNOFF_CONFIG := signoff/margilan_sxe.toml
+
+# content stamps
+# A stage is redone when the content of its inputs or its settings change, whatever the files' dates. Its stamp is
+# named by a hash of both, so a restored build folder is reused by a fresh checkout. Call it as
+# $(call stamp,NAME,FILES,SETTINGS) and make the stamp file the stage's target.
+stamp = $(STAMPS)/$(1)-$(firstword $(shell { cat $(sort $(2)) /dev/null; echo '$(3)'; } | sha256sum))
+
+# finish a stage by keeping only its newest stamp
+define close_stamp
+mkdir -p $(STAMPS)
+rm -f $(STAMPS)/$(1)-*
+touch $@
+endef
+
+.PHONY: all lint sim synth equiv vt-share signoff-early signoff
+
+all: synth
+
+# lint
+lint:
+	@echo "lint: RTL rules"
+	$(call run_lint,margilan_sxe,$(CELL_MODELS),$(RTL_FILES))
+	@echo "lint: simulator warnings"
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module margilan_sxe $(CELL_MODELS) $(RTL_FILES)
+	@echo "lint: PASS"
+
+# simulation
+# Each run of the bench takes one entry of the bench's plusargs in design.json, or SIM_RUNS when that is given.
+SIM_DIR := $(BUILD)/sim
+SIM_RUNS ?= $(shell python3 -c 'import json; [print(" ".join(a.split()).replace(" ", ",")) for a in json.load(open("design.json"))["bench"]["plusargs"]]' 2>/dev/null || echo +test=workload)
+SIM_STAMP := $(call stamp,sim,$(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES),$(SIM_RUNS) $(TOOL_VERSIONS))
+
+sim: $(SIM_STAMP)
+
+$(SIM_STAMP):
+	mkdir -p $(SIM_DIR)
+	printf '%s\n' -Itb $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/files.f
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	    args=$${run//,/ }; \
+	    name=$$(echo "$${args//+/}" | tr ' =' '_-'); \
+	    echo "sim: $$args"; \
+	    if $(call run_simulation,$(SIM_DIR)/files.f,sxe_tb,$(SIM_DIR)/$$name.log,$$args); then status=0; else status=1; fi; \
+	    if [ $$status = 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then \
+	        echo "sim: $$args PASS"; \
+	    else \
+	        echo "sim: $$args FAIL, see $(SIM_DIR)/$$name.log"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed = 0
+	$(call close_stamp,sim)
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/margilan_sxe.synth.v
+SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES) $(TOOL_VERSIONS))
+
+synth: $(SYNTH_STAMP)
+
+$(SYNTH_STAMP):
+	$(call run_synthesis,$(SYNTH_DIR),$(LANES))
+	scripts/vt_share.tcl $(SYNTH_NETLIST)
+	$(call close_stamp,synth)
+
+# The netlist follows its stamp, so later stages see a new date only when synthesis has run.
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
+	@test -f $@
+
+# equivalence of the synthesized netlist to the RTL
+EQUIV_STAMP := $(call stamp,equiv,$(EQUIVALENCE_FILES),$(SYNTH_STAMP) $(TOOL_VERSIONS))
+
+equiv: $(EQUIV_STAMP)
+
+$(EQUIV_STAMP): | $(SYNTH_NETLIST)
+	$(call run_equivalence,$(SYNTH_NETLIST))
+	$(call close_stamp,equiv)
+
+# layout stages
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+LAYOUT_SDC := $(FUNC_SDC)
+-include flow/flow.mk
+
+# threshold-voltage mix of the latest netlist or layout
+VT_SHARE_INPUT ?= $(SYNTH_NETLIST)
+
+vt-share:
+	scripts/vt_share.tcl $(VT_SHARE_INPUT)
+
+# sign-off
+# The early run takes the placed layout once the layout stages name it in EARLY_INPUT, else the synthesized netlist.
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+EARLY_DEPS ?= synth
+SIGNOFF_DEPS ?= synth
+
+signoff-early: $(EARLY_DEPS)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+signoff: $(SIGNOFF_DEPS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	scripts/vt_share.tcl $(VT_SHARE_INPUT) || status=1; \
+	test $$status = 0
