@@ -56,7 +56,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random_dest",
+      "+test=walk_pause",
+      "+test=core_reset",
+      "+test=reset_host",
+      "+test=list_reuse",
+      "+test=credit_gaps",
+      "+test=registers",
+      "+test=scaler",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -112,6 +112,11 @@ module sxe_tb;
   longint port_last[DESTINATIONS];
   int unsigned rise_credit_misses = 0;
 
+  // arbiter rotation at one contended destination
+  int fairness_port = -1;
+  int unsigned fairness_seen = 0;
+  int unsigned fairness_gap[MAX_LANES];
+
   // latency probe
   bit latency_armed = 1'b0;
   bit latency_waiting = 1'b0;
@@ -207,9 +212,24 @@ module sxe_tb;
                      port, data, data[63:48], data[47:16], data[15:12], data[11:0], model.oldest_at(port)));
       return;
     end
+    if (port == fairness_port) check_rotation(port, lane);
     if (latency_waiting && lane == int'(latency_message[119:116]) && data[11:0] == latency_message[107:96]) begin
       latency_waiting = 1'b0;
       latency_cycles = core_cycle - latency_accept_cycle;
+    end
+  endfunction
+
+  // check round-robin order among lanes that stay backlogged at one destination
+  // A lane counts as backlogged while 24 or more of its events there are still due, which keeps its
+  // crossbar input nonempty once the first rounds have passed.
+  function automatic void check_rotation(int port, int lane);
+    fairness_seen++;
+    for (int other = 0; other < lanes; other++) begin
+      if (other == lane) fairness_gap[other] = 0;
+      else fairness_gap[other]++;
+      if (fairness_seen > 6 * lanes && fairness_gap[other] >= lanes && model.expected[other][port].size() >= 24)
+        fail($sformatf("destination %0d: lane %0d passed over for %0d grants while backlogged", port, other,
+                       fairness_gap[other]));
     end
   endfunction
 
@@ -299,7 +319,7 @@ module sxe_tb;
   end
 
   // stop a hung run
-  real watchdog_us = 250.0;
+  real watchdog_us = 120.0;
 
   initial begin
     #(watchdog_us * 1000.0);

@@ -76,6 +76,78 @@
     if (!write && !error && $isunknown(rdata)) fail($sformatf("read of %05h returned unknown data %h", address, rdata));
   endtask
 
+  // run transfers back to back, each address phase overlapping the previous data phase
+  // An ERROR does not cancel the transfer behind it, which AHB-Lite allows.
+  task automatic ahb_pipeline(input bit writes[$], input logic [16:0] addresses[$], input logic [31:0] wdata[$],
+                              output logic [31:0] rdata[$], output bit errors[$]);
+    int count;
+    int issue;
+    int active;
+    int waits;
+    bit first_error;
+    count = addresses.size();
+    rdata.delete();
+    errors.delete();
+    for (int i = 0; i < count; i++) begin
+      rdata.push_back('0);
+      errors.push_back(1'b0);
+    end
+    issue = 0;
+    active = -1;
+    waits = 0;
+    first_error = 1'b0;
+    ahb_transfers += count;
+    @(posedge fabric_clk);
+    #(fabric_hold);
+    forever begin
+      if (issue < count) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 1'b1;
+        ahb_haddr = addresses[issue];
+        ahb_hwrite = writes[issue];
+        ahb_hsize = 3'b010;
+      end else ahb_idle();
+      if (active >= 0) ahb_hwdata = writes[active] ? wdata[active] : rng.word();
+      @(negedge fabric_clk);
+      if (fabric_rst_n !== 1'b1) begin
+        fail("pipelined transfers cut by a fabric reset");
+        ahb_idle();
+        return;
+      end
+      if (active >= 0) begin
+        if (ahb_hreadyout === 1'b1) begin
+          errors[active] = (ahb_hresp === 1'b1);
+          rdata[active] = ahb_hrdata;
+          if (errors[active] && !first_error) fail($sformatf("AHB ERROR at %05h without its first cycle", addresses[active]));
+          if (!errors[active] && first_error) fail($sformatf("AHB ERROR at %05h withdrawn", addresses[active]));
+          if (!writes[active] && !errors[active] && $isunknown(ahb_hrdata))
+            fail($sformatf("read of %05h returned unknown data", addresses[active]));
+          first_error = 1'b0;
+          waits = 0;
+        end else begin
+          if (ahb_hresp === 1'b1) first_error = 1'b1;
+          waits++;
+          if (waits > ahb_wait_limit) begin
+            fail($sformatf("pipelined transfer at %05h: no response", addresses[active]));
+            ahb_idle();
+            return;
+          end
+        end
+      end
+      if (ahb_hready === 1'b1) begin
+        if (issue < count) begin
+          active = issue;
+          issue++;
+        end else active = -1;
+      end
+      if (active < 0 && issue >= count) break;
+      @(posedge fabric_clk);
+      #(fabric_hold);
+    end
+    ahb_idle();
+    foreach (errors[i]) if (errors[i]) ahb_errors_seen++;
+  endtask
+
   task automatic ahb_idle();
     ahb_hsel = 1'b0;
     ahb_htrans = 1'b0;

@@ -96,17 +96,36 @@
 
   // load a lane's multiplier table
   task automatic load_multipliers(int lane, int count);
-    for (int code = 0; code < count; code++) write_mult(lane, code, random_multiplier());
+    logic [15:0] values[$];
+    logic [15:0] value;
+    bit repeated;
+    for (int code = 0; code < count; code++) begin
+      // draw again until the value is new to the lane
+      do begin
+        value = random_multiplier();
+        repeated = 1'b0;
+        foreach (values[i]) if (values[i] === value) repeated = 1'b1;
+      end while (repeated);
+      values.push_back(value);
+      write_mult(lane, code, value);
+    end
   endtask
 
   // build a circular chain over a block of node indices, in shuffled order
-  // A negative destination draws one per node.
+  // A destination of -1 draws one per node, and -2 sends each pair of chain positions to one destination.
   task automatic build_chain(int lane, int base, int length, int destination, int codes);
     int order[$];
     int swap;
     int pick;
     logic [38:0] word;
     logic [38:0] words[$];
+    logic [6:0] high;
+    bit high_known;
+    bit writes[$];
+    logic [16:0] addresses[$];
+    logic [31:0] wdata[$];
+    logic [31:0] rdata[$];
+    bit errors[$];
     chain[lane].delete();
     for (int i = 0; i < length; i++) order.push_back(base + i);
     for (int i = length - 1; i > 0; i--) begin
@@ -118,16 +137,33 @@
     foreach (order[i]) chain[lane].push_back(order[i]);
     for (int i = 0; i < length; i++) begin
       word = make_node(11'(chain[lane][(i + 1) % length]), rng.word() >> 16,
-                       3'(destination < 0 ? int'(rng.below(DESTINATIONS)) : destination),
-                       4'(rng.below(16)), 4'(rng.below(codes)), 1'b0);
+                       3'(destination == -2 ? i / 2 : destination < 0 ? int'(rng.below(DESTINATIONS)) : destination),
+                       4'(rng.below(16)), 4'(i % codes), 1'b0);
       words.push_back(word);
     end
 
-    // write grouped by upper part, so NODE_HI changes seldom
+    // write back to back, grouped by upper part so that NODE_HI changes seldom
+    high = model.node_high;
+    high_known = model.node_high_written;
     for (int pass = 0; pass < 2; pass++) begin
       for (int i = 0; i < length; i++) begin
-        if ((words[i][38:32] == words[0][38:32]) == (pass == 0)) write_node(lane, chain[lane][i], words[i]);
+        if ((words[i][38:32] == words[0][38:32]) != (pass == 0)) continue;
+        if (!high_known || high !== words[i][38:32]) begin
+          writes.push_back(1'b1);
+          addresses.push_back(NODE_HI_ADDR);
+          wdata.push_back({25'd0, words[i][38:32]});
+          high = words[i][38:32];
+          high_known = 1'b1;
+        end
+        writes.push_back(1'b1);
+        addresses.push_back(node_address(lane, chain[lane][i]));
+        wdata.push_back(words[i][31:0]);
       end
+    end
+    ahb_pipeline(writes, addresses, wdata, rdata, errors);
+    foreach (addresses[i]) begin
+      if (errors[i]) fail($sformatf("pipelined write of %05h got ERROR", addresses[i]));
+      else model.host_write(addresses[i], wdata[i]);
     end
   endtask
 
@@ -186,13 +222,14 @@
   endtask
 
   // load a chain per lane, multipliers and lists over the chain
+  // A destination of -3 sends each lane to its own destination.
   task automatic load_standard(int chain_length, int destination_mode, int codes, int lists, int min_length,
                                int max_length);
     note($sformatf("loading tables: chains of %0d nodes, %0d multipliers, %0d lists per lane", chain_length, codes, lists));
     for (int lane = 0; lane < lanes; lane++) begin
       load_multipliers(lane, codes);
       build_chain(lane, 256 * lane + 16 * int'(rng.below(8)) + 16, chain_length,
-                  destination_mode == -2 ? lane : destination_mode, codes);
+                  destination_mode == -3 ? lane : destination_mode, codes);
       for (int list = 0; list < lists; list++)
         write_window(lane, list, int'(rng.below(chain_length)), rng.range(min_length, max_length), int'(rng.below(32)));
     end

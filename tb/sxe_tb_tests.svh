@@ -65,6 +65,29 @@
   task automatic test_random_destinations();
     int rounds;
     real rate;
+
+    // every lane keeps one destination backlogged, so its arbiter must rotate
+    note("random_dest: every lane contends for one destination at a time");
+    for (int lane = 0; lane < lanes; lane++) begin
+      load_multipliers(lane, 4);
+      build_chain(lane, 256 * lane + 160, 16, -2, 4);
+      for (int port = 0; port < DESTINATIONS; port++) write_window(lane, 16 + port, 2 * port, 2, port);
+    end
+    set_ingress(1'b1);
+    settle_writes();
+    cluster_all(64, 100);
+    for (int port = 0; port < DESTINATIONS; port++) begin
+      fairness_port = port;
+      fairness_seen = 0;
+      for (int lane = 0; lane < MAX_LANES; lane++) fairness_gap[lane] = 0;
+      for (int round = 0; round < 32; round++)
+        for (int lane = 0; lane < lanes; lane++) send(lane, 16 + port, random_price());
+      wait_idle(8000, "random_dest contention");
+      note($sformatf("random_dest: destination %0d took %0d contended events", port, fairness_seen));
+    end
+    fairness_port = -1;
+
+    note("random_dest: random destinations");
     load_standard(24, -1, 8, 8, 1, 24);
     set_ingress(1'b1);
     cluster_all(64, 100);
@@ -88,6 +111,17 @@
       lane = only_lane >= 0 ? only_lane : i % lanes;
       position = int'(rng.below(chain[lane].size()));
       write_node(lane, chain[lane][position], model.node_table[lane][chain[lane][position]]);
+    end
+  endtask
+
+  // rewrite head entries in use with their own values, taking the head-table port from the dispatcher
+  task automatic rewrite_heads_in_use(int count, int lists);
+    int lane;
+    int index;
+    for (int i = 0; i < count; i++) begin
+      lane = i % lanes;
+      index = int'(rng.below(lists));
+      host_write(head_address(lane, index), model.head_table[lane][index]);
     end
   endtask
 
@@ -149,8 +183,20 @@
         for (int lane = 0; lane < lanes; lane++) send(lane, 4 * (repeat_index % 3) + pattern[i], random_price());
     fork
       wait_idle(20000, "walk_pause all lanes writes");
-      rewrite_in_use(48, -1);
+      rewrite_in_use(32, -1);
     join
+
+    // take the head-table port from the dispatcher while every lane is fed
+    note("walk_pause: head rewrites during traffic");
+    send_gap_percent = 50;
+    for (int repeat_index = 0; repeat_index < 6; repeat_index++)
+      for (int i = 0; i < 16; i++)
+        for (int lane = 0; lane < lanes; lane++) send(lane, 4 * (repeat_index % 3) + pattern[i], random_price());
+    fork
+      wait_idle(20000, "walk_pause head writes");
+      rewrite_heads_in_use(64, 12);
+    join
+    send_gap_percent = 0;
 
     // check that back-to-back short lists leave no bubble
     note("walk_pause: issue rate on lists of 1, 2 and 3 nodes");
@@ -277,6 +323,19 @@
     note($sformatf("core_reset: %0d link rises", link_rises));
   endtask
 
+  // check one lane's counters after a reset in mid-traffic, then enable the ingress
+  task automatic check_cleared(int lane, string label);
+    logic [31:0] data;
+    int errors;
+    wait_link(400, label);
+    host_read_retry(status_address(lane, 'h04), data, errors);
+    if (data !== 32'd0) fail($sformatf("%s: RETIRED[%0d] reads %0d after a core reset", label, lane, data));
+    check_read(status_address(lane, 'h00), $sformatf("%s DISPATCHED[%0d]", label, lane));
+    check_read(status_address(lane, 'h08), $sformatf("%s EVENTS[%0d]", label, lane));
+    check_read(status_address(lane, 'h0C), $sformatf("%s EMPTY[%0d]", label, lane));
+    host_write(CTRL_ADDR, 32'd1);
+  endtask
+
   // reset across write and read handshakes, the fabric alone, and both together
   task automatic test_reset_host();
     logic [38:0] word;
@@ -294,7 +353,7 @@
     int errors_total;
 
     note("reset_host: loading tables");
-    load_standard(16, -2, 4, 4, 1, 8);
+    load_standard(16, -3, 4, 4, 1, 8);
     set_ingress(1'b1);
     settle_writes();
 
@@ -306,6 +365,7 @@
       lane = offset % lanes;
       index = SPARE_BASE + offset;
       word = make_node(11'(chain[lane][0]), rng.word() >> 16, 3'(lane), 4'(rng.below(16)), 4'(rng.below(4)), 1'b0);
+      queue_traffic(24, 4);
       fork
         begin
           ahb_transfer(1'b1, NODE_HI_ADDR, {25'd0, word[38:32]}, 3'b010, data, high_error, aborted);
@@ -320,7 +380,7 @@
           core_reset_pulse();
         end
       join
-      recover_core("reset_host write sweep");
+      check_cleared(offset % lanes, "reset_host write sweep");
       first_errors += int'(high_error);
       errors_total += int'(node_error);
       if (high_error) begin
@@ -342,6 +402,7 @@
       pattern = 7'(rng.below(128));
       read_first = offset % 2 == 1;
       host_write_retry(NODE_HI_ADDR, {25'd0, pattern}, errors);
+      queue_traffic(24, 4);
       fork
         begin
           ahb_transfer(1'b0, read_first ? CONFIG_ADDR : NODE_HI_ADDR, 32'd0, 3'b010, data, error, aborted);
@@ -356,9 +417,9 @@
       else if (read_first && data !== lanes) fail($sformatf("CONFIG read across a core reset returned %h", data));
       else if (!read_first && data !== {25'd0, pattern})
         fail($sformatf("NODE_HI read across a core reset returned %h, expected %h", data, pattern));
-      wait_link(400, "reset_host read sweep");
+      check_cleared(offset % lanes, "reset_host read sweep");
+      wait_idle(2000, "reset_host read sweep");
     end
-    recover_core("reset_host read sweep");
     check_status("reset_host after read sweep");
 
     // reset the fabric alone in mid-traffic, cutting writes and reads
@@ -576,6 +637,12 @@
     bit known;
     int errors;
     int accepted_before;
+    bit pipeline_writes[$];
+    logic [16:0] pipeline_addresses[$];
+    logic [31:0] pipeline_data[$];
+    logic [31:0] pipeline_read[$];
+    bit pipeline_errors[$];
+    bit expected_error;
 
     // check reset values
     note("registers: reset values and CONFIG");
@@ -662,6 +729,28 @@
       host_write(CTRL_ADDR, 32'd0);
     join
     check_read(CTRL_ADDR, "CTRL written behind another slave's wait states");
+
+    // run reads, writes and ERROR cases back to back
+    note("registers: pipelined reads, writes and ERROR responses");
+    pipeline_writes = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+    pipeline_addresses = '{NODE_HI_ADDR, NODE_HI_ADDR, CONFIG_ADDR, 17'h13018, NODE_HI_ADDR, CTRL_ADDR, CTRL_ADDR,
+                           head_address(0, 0), MALFORMED_ADDR, CTRL_ADDR, status_address(0, 'h04), NODE_HI_ADDR,
+                           NODE_HI_ADDR};
+    pipeline_data = '{32'h2A, 0, 0, 32'h11, 0, 32'h1, 0, 0, 32'h5, 0, 0, 32'h13, 0};
+    ahb_pipeline(pipeline_writes, pipeline_addresses, pipeline_data, pipeline_read, pipeline_errors);
+    foreach (pipeline_addresses[i]) begin
+      expected_error = access_error(pipeline_writes[i], pipeline_addresses[i], 3'b010, lanes);
+      if (pipeline_errors[i] != expected_error)
+        fail($sformatf("pipelined %s of %05h: %s response", pipeline_writes[i] ? "write" : "read", pipeline_addresses[i],
+                       pipeline_errors[i] ? "ERROR" : "OKAY"));
+      else if (!expected_error && pipeline_writes[i]) model.host_write(pipeline_addresses[i], pipeline_data[i]);
+      else if (!expected_error) begin
+        expected = model.read_value(pipeline_addresses[i], known);
+        if (known && pipeline_read[i] !== expected)
+          fail($sformatf("pipelined read of %05h returned %h, expected %h", pipeline_addresses[i], pipeline_read[i], expected));
+      end
+    end
+    check_read(NODE_HI_ADDR, "NODE_HI after pipelined writes");
     check_status("registers after ERROR cases");
 
     // access while the core domain is in reset
@@ -824,6 +913,7 @@
                 code = int'(rng.below(16));
                 write_mult(lane, code, random_multiplier());
                 settle_writes();
+                rewrite_heads_in_use(4, 16);
               end
               3: begin
                 set_ingress(1'b0);
