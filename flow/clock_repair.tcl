@@ -1,0 +1,151 @@
+# Memory clocks and repair after the tree
+
+set block [ord::get_db_block]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Trace a clock net up to its port through buffers and inverters, giving none behind a clock gate
+proc ungated_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach pin [[$iterm getInst] getITerms] {
+          if {[$pin isInputSignal]} {
+            lappend inputs $pin
+          }
+        }
+      }
+    }
+    if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Find the ungated register leaves of the tree
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver ne "" && $registers > 0} {
+    set root [ungated_root $net]
+    if {$root ne ""} {
+      lappend leaves [list $driver $root {*}[center $driver]]
+    }
+  }
+}
+
+# Give each memory a clock buffer of its own beside its clock pins, fed
+# from the same net as the nearest register leaf, so the memory sees the
+# registers' latency without loading their leaf.
+set pins {}
+set listing [open $::env(RESULTS_DIR)/macro_clocks.txt]
+while {[gets $listing line] >= 0} {
+  lassign $line inst_name pin_name port
+  dict lappend pins [list $inst_name $port] $pin_name
+}
+close $listing
+
+# Memory clock pins load 25 fF each, so their buffers take the tree's root cell.
+set root_cell ""
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_cell [[$iterm getInst] getMaster]
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set farthest 0
+set count 0
+dict for {key pin_names} $pins {
+  lassign $key inst_name port
+  set inst [$block findInst $inst_name]
+  set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set x [$box xMin]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf driver root leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$root eq $port && $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 930 "No register leaf of $port for $inst_name"
+  }
+  set feed ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal]} {
+      set feed [$iterm getNet]
+    }
+  }
+  set name clkbuf_memory_$count
+  set buffer [odb::dbInst_create $block $root_cell $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach mterm [$root_cell getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      [$buffer findITerm [$mterm getName]] connect $feed
+    } else {
+      [$buffer findITerm [$mterm getName]] connect $output
+    }
+  }
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $output
+  }
+  $buffer setLocation [expr {$x - 2 * $dbu}] [expr {$y - [$root_cell getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  set farthest [expr {max($farthest, $best_distance)}]
+  incr count
+}
+puts [format "Clock: %d memories clocked by buffers beside register leaves, the farthest leaf %.1f um away" \
+  $count [expr {double($farthest) / $dbu}]]
+
+# Reorder the scan chains now that the leaves are known
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# Time with the propagated tree and port budgets from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+
+# Repair slew and hold once more with scan_en free. Functional mode holds it
+# low, which hides the slews of the scan enable tree and the paths that only
+# shift mode uses. Slews keep a 10% margin for the extraction at sign-off.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+repair_timing_helper -hold
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

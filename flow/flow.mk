@@ -1,0 +1,86 @@
+# Layout stages
+
+LAYOUT_CONFIG := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))config.mk)
+LAYOUT_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LAYOUT_WORK ?= $(CURDIR)/build/flow
+LAYOUT_NETLIST ?= $(CURDIR)/build/synth/margilan_sxe.synth.v
+LAYOUT_SDC ?= $(CURDIR)/constraints/margilan_sxe_func.sdc
+LAYOUT_THREADS ?= 8
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/margilan_sxe/base
+LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/margilan_sxe/base
+LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/margilan_sxe/base
+
+# The netlist comes from synthesis, so the flow's own synthesis outputs are
+# copied in and marked old to keep make from rebuilding them.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+  WORK_HOME=$(LAYOUT_WORK) \
+  OPENROAD_EXE=$(LAYOUT_EXE) \
+  NUM_CORES=$(LAYOUT_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# Bring in a new netlist and drop every stage built from the old one, also
+# when the layout scripts or settings change
+LAYOUT_STAGE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,floorplan.tcl scan_swap.tcl macros.tcl \
+  pdn.tcl scan_stitch.tcl pins.tcl scan_enable.tcl place_repair.tcl clock.tcl clock_repair.tcl \
+  scan_reorder.tcl route_repair.tcl final.tcl)
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG)
+	mkdir -p $(LAYOUT_RESULTS)
+	rm -f $(LAYOUT_RESULTS)/*.odb $(LAYOUT_RESULTS)/*.def $(LAYOUT_RESULTS)/*.sdc
+	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+# Write a stage's database out as DEF too
+define layout_def
+	$(LAYOUT_MAKE) $(1).odb.def
+	mv $(LAYOUT_RESULTS)/$(1).odb.def $(LAYOUT_RESULTS)/$(1).def
+endef
+
+.PHONY: floorplan place cts route layout layout-picture layout-check layout-bumps
+
+floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v
+	$(LAYOUT_MAKE) floorplan
+	$(call layout_def,2_floorplan)
+
+place: floorplan
+	$(LAYOUT_MAKE) place
+	$(call layout_def,3_place)
+	cp $(LAYOUT_RESULTS)/3_place.def $(LAYOUT_WORK)/results/placed.def
+
+cts: place
+	$(LAYOUT_MAKE) cts
+	$(call layout_def,4_cts)
+
+route: cts
+	$(LAYOUT_MAKE) route
+	$(call layout_def,5_route)
+
+layout: route
+	$(LAYOUT_MAKE) finish
+	for view in def gds v sdc; do \
+	  cp $(LAYOUT_RESULTS)/6_final.$$view $(LAYOUT_WORK)/results/final.$$view; \
+	done
+
+# Draw a layout, its estimated congestion and its cell density
+LAYOUT_PICTURE_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+layout-picture:
+	$(LAYOUT_MAKE) OPENROAD_EXE=$(shell command -v openroad) \
+	  PICTURE_DEF=$(LAYOUT_PICTURE_DEF) PICTURE_PNG=$(LAYOUT_REPORTS)/layout.png \
+	  RUN_SCRIPT=$(LAYOUT_SCRIPTS)/picture.tcl run
+
+# Hold the placed layout to the floorplan and scan plan
+LAYOUT_CHECK_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+layout-check:
+	$(LAYOUT_MAKE) OPENROAD_EXE=$(shell command -v openroad) \
+	  CHECK_DEF=$(LAYOUT_CHECK_DEF) \
+	  RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/../scripts/check_floorplan.tcl) run
+
+# Write the bump feed points for the drop analysis
+LAYOUT_BUMPS_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+layout-bumps:
+	$(LAYOUT_MAKE) OPENROAD_EXE=$(shell command -v openroad) \
+	  BUMPS_DEF=$(LAYOUT_BUMPS_DEF) BUMPS_TOML=$(LAYOUT_RESULTS)/power_sources.toml \
+	  RUN_SCRIPT=$(LAYOUT_SCRIPTS)/bumps.tcl run

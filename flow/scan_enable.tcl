@@ -1,0 +1,102 @@
+# Scan enable tree
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer [$db findMaster [regsub {x[0-9]+_} $::env(HOLD_BUF_CELL) {x4_}]]
+set leaf_size 24
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc add_buffer {master name points input} {
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  set cell [odb::dbInst_create $block $master $name]
+  $cell setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  [$cell findITerm Y] connect $output
+  return $output
+}
+
+# Drive a group of pins from one buffer, and runs of them sorted by y from buffers below it
+proc add_branch {master name pins input leaf_size} {
+  set entries {}
+  set points {}
+  foreach iterm $pins {
+    set point [center [$iterm getInst]]
+    lappend points $point
+    lappend entries [list $iterm {*}$point]
+  }
+  set branch [add_buffer $master $name $points $input]
+  set entries [lsort -integer -index 2 $entries]
+  set leaves 0
+  for {set first 0} {$first < [llength $entries]} {incr first $leaf_size} {
+    set run [lrange $entries $first [expr {$first + $leaf_size - 1}]]
+    set run_points {}
+    foreach entry $run {
+      lappend run_points [lrange $entry 1 2]
+    }
+    set leaf [add_buffer $master ${name}_$leaves $run_points $branch]
+    foreach entry $run {
+      [lindex $entry 0] connect $leaf
+    }
+    incr leaves
+  }
+  return $leaves
+}
+
+# Read the chains as stitched
+set chains {}
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt]
+while {[gets $listing line] >= 0} {
+  lassign $line number position clock name
+  dict lappend chains $number [[$block findInst $name] findITerm SE]
+}
+close $listing
+
+# Start below the port buffer, if placement gave the port one
+set scan_enable [[$block findBTerm scan_en] getNet]
+set loads [$scan_enable getITerms]
+if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set port_buffer [[lindex $loads 0] getInst]
+  set scan_enable [[$port_buffer findITerm Y] getNet]
+}
+
+# One branch for each chain's flops
+set leaves 0
+dict for {number pins} $chains {
+  incr leaves [add_branch $buffer scan_enable_chain_$number $pins $scan_enable $leaf_size]
+}
+
+# One branch for each strip of clock gates, cut by x like the chains
+set gates {}
+foreach iterm [$scan_enable getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [list $iterm {*}[center $inst]]
+  }
+}
+set gates [lsort -integer -index 1 $gates]
+set strips [dict size $chains]
+for {set strip 0} {$strip < $strips} {incr strip} {
+  set first [expr {$strip * [llength $gates] / $strips}]
+  set last [expr {($strip + 1) * [llength $gates] / $strips - 1}]
+  set pins {}
+  foreach entry [lrange $gates $first $last] {
+    lappend pins [lindex $entry 0]
+  }
+  if {[llength $pins] > 0} {
+    incr leaves [add_branch $buffer scan_enable_gates_$strip $pins $scan_enable $leaf_size]
+  }
+}
+puts "Scan: scan_en drives [llength [$scan_enable getITerms]] branch buffers and pins, with $leaves leaf buffers below"
