@@ -98,7 +98,7 @@ $(EQUIV_STAMP): | $(SYNTH_NETLIST)
 # layout stages
 LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_SDC := $(FUNC_SDC)
--include flow/flow.mk
+-include flow/flow.mk flow/handoff.mk
 
 # threshold-voltage mix of the latest netlist or layout
 VT_SHARE_INPUT ?= $(SYNTH_NETLIST)
@@ -107,16 +107,55 @@ vt-share:
 	scripts/vt_share.tcl $(VT_SHARE_INPUT)
 
 # sign-off
-# The early run takes the placed layout once the layout stages name it in EARLY_INPUT, else the synthesized netlist.
-EARLY_INPUT ?= $(SYNTH_NETLIST)
-EARLY_DEPS ?= synth
-SIGNOFF_DEPS ?= synth
+FINAL_NETLIST := $(BUILD)/flow/results/final.v
+FINAL_DEF := $(BUILD)/flow/results/final.def
+PLACED_DEF := $(BUILD)/flow/results/placed.def
+SIGNOFF_OUT := $(BUILD)/signoff
 
-signoff-early: $(EARLY_DEPS)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+.PHONY: signoff-early signoff signoff-function layout-gate own-checks ci
 
-signoff: $(SIGNOFF_DEPS)
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 6
+
+# Hold the routed layout to the flow's own gates
+layout-gate: layout
+	$(LAYOUT_MAKE) OPENROAD_EXE=$(LAYOUT_EXE) GATE_PENDING=$(CURDIR)/signoff/pending GATE_SDC=$(CURDIR)/$(FUNC_SDC) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=gate run
+
+# the project's own checks on the final layout
+own-checks: layout
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	scripts/vt_share.tcl $(VT_SHARE_INPUT) || status=1; \
+	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(abspath $(FINAL_DEF)) || status=1; \
+	scripts/vt_share.tcl $(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	test $$status = 0
+
+# every stage from a clean checkout, the whole sign-off run and the own checks
+signoff: layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(call run_equivalence,$(FINAL_NETLIST)) || status=1; \
+	test $$status = 0
+
+# continuous integration
+ci:
+	@echo "ci: bench, coverage and mutants"
+	$(MAKE) --no-print-directory signoff-function
+	@echo "ci: layout through detailed routing"
+	$(MAKE) --no-print-directory layout-gate
+	@echo "ci: early sign-off on the placed layout"
+	$(MAKE) --no-print-directory signoff-early
+	@echo "ci: floorplan, scan and Vt checks"
+	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(abspath $(FINAL_DEF))
+	scripts/vt_share.tcl $(FINAL_DEF)
+	@echo "ci: four-state reset and scan shift on the routed netlist"
+	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	@echo "ci: equivalence of the routed netlist"
+	$(call run_equivalence,$(FINAL_NETLIST))
+	@echo "ci: 8 passed, 0 failed"

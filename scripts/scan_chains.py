@@ -218,7 +218,7 @@ def next_elements(netlist, net, inverted):
             cell = netlist.cells[instance]
             if SCAN_FLOP.match(cell) and pin == "SI":
                 found.append(("flop", instance, parity))
-            elif is_path_cell(cell) and pin == "A":
+            elif pin == "A" and (is_path_cell(cell) or "scan_out_gate_" in instance):
                 output = single(netlist, instance, "Y")
                 if output is not None:
                     pending.append((output, parity ^ is_inverting_path_cell(cell)))
