@@ -6,6 +6,7 @@ set out $::env(HANDOFF_DIR)
 set view $::env(HANDOFF_VIEW)
 file mkdir $out
 
+# Read and write whole files
 proc read_text {path} {
     set channel [open $path]
     set text [read $channel]
@@ -19,7 +20,7 @@ proc write_text {path text} {
     close $channel
 }
 
-# Side of a point in a box {x0 y0 x1 y1}, by its nearest edge
+# Find the edge of a box {x0 y0 x1 y1} nearest a point
 proc edge_side {x y box} {
     lassign $box x0 y0 x1 y1
     set gaps [list [expr {$x - $x0}] W [expr {$x1 - $x}] E [expr {$y - $y0}] S [expr {$y1 - $y}] N]
@@ -176,7 +177,9 @@ if {$view eq "check"} {
     # Report the clock-to-output of one port at each corner
     set port $::env(HANDOFF_PORT)
     create_clock -name core_clk -period 714 [get_ports core_clk]
+    set_propagated_clock [get_clocks core_clk]
     set_output_delay 0 -clock core_clk [get_ports $port]
+    set delays {}
     foreach corner $corners {
         set path [find_timing_paths -to [get_ports $port] -path_delay max -corner $corner]
         if {$path eq ""} {
@@ -184,7 +187,16 @@ if {$view eq "check"} {
             set failed 1
             continue
         }
-        puts [format "handoff: clock to %s at %s is %.1f ps" $port $corner [get_property [lindex [get_property $path points] end] arrival]]
+        dict set delays $corner [get_property [lindex [get_property $path points] end] arrival]
+        puts [format "handoff: clock-to-output of %s at %s is %.1f ps" $port $corner [dict get $delays $corner]]
+    }
+
+    # Check that the slow view is slower than the fast one
+    # A view written with several corners loaded takes the slow corner's clock-to-output, so equal delays show a
+    # mixed-up view.
+    if {[dict exists $delays SS] && [dict exists $delays FF] && [dict get $delays SS] <= [dict get $delays FF]} {
+        puts "handoff: the SS view is not slower than the FF view"
+        set failed 1
     }
 
     if {$failed} {
