@@ -74,10 +74,9 @@ The first placement missed setup::
                          slew 143.00, 3 loads, 10.90 fF
                 -115.51   slack (VIOLATED)
 
-The worst path was no long wire. The walk controller's busy flag leaves a
-weak SDFHx1, which took over the drive of the DFFHQNx1 that synthesis had
-sized, and its 143 ps edge ran through ten gates that were sized before the
-wires were known. Setup repair now runs on placement parasitics before
+The worst path was no long wire. The walk controller's busy flag leaves an
+SDFHx1, the scan twin of the DFFHQNx1 that synthesis chose, and its 143 ps
+edge ran through ten gates that were sized before the wires were known. Setup repair now runs on placement parasitics before
 legalization (``flow/place_repair.tcl``), with ideal clocks and no hold
 repair, which waits for the tree.
 
@@ -110,8 +109,8 @@ Floorplan check
 ``scripts/check_floorplan.tcl`` holds the placed DEF and the flow's settings
 to the plan. On the first placed layout it failed::
 
-    FAIL  macros  24 macros, 4 turned, loose, off the M4 tracks or outside:
-          g_dest\[1\]...u_regfile g_dest\[2\]... g_dest\[5\]... g_dest\[6\]...
+    FAIL  macros         24 macros, 4 turned, loose, off the M4 tracks or outside:
+    {g_dest\[1\].u_dest_queue.u_queue_ram.u_regfile} {g_dest\[2\].u_dest_queue...
 
 The same four queues then stopped global routing, with no access point for
 their 832 pins. The queues were stacked at a row step of 30.16 um, their
@@ -123,5 +122,6 @@ every item, and routing found every pin.
 Not checked here
 ----------------
 
-Tap distances, legal placement and the sign-off constraints are left to the
-early sign-off run, which this placement has not been through yet.
+An early sign-off run on a placement of this series, before the port buffers
+were kept, passed its five checks (lock, taps, constrained, exceptions and
+sdc). It has not been repeated on the final placement.

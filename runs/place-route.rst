@@ -84,7 +84,13 @@ passed slew and failed on two ports::
 The buffers that placement puts at the ports had been taken out of two to
 seven input paths by the repairs that followed. The setup repair before
 legalization now buffers those ports again and marks every port buffer to be
-kept (``flow/place_repair.tcl``).
+kept (``flow/place_repair.tcl``). The same three checks then passed on the
+final layout::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: period_ns=0.714 setup_slack_ns=0.013805 hold_slack_ns=0.001937
 
 Result
 ------
@@ -95,6 +101,7 @@ Figure                      Final layout
 Setup WNS, slow corner      +9.3 ps (a lane's 32-bit status counter)
 Setup TNS                   0
 Hold WNS                    +2.1 ps (fast corner)
+Sign-off slack              +13.8 ps setup, +1.9 ps hold
 Hold buffers                6,643
 Standard cells              101,584, of which 13.3% SLVT
 Cell area                   16,039 um2, 62.4% of the core with the macros
@@ -108,7 +115,7 @@ Stage time                  164 s (clock tree 54 s, placement 41 s)
 Not checked
 -----------
 
-The slacks above come from the router's own extraction. The sign-off run of
-slack, clocks and electrical rules on this final layout is listed in the
-report below once it ends. The DRC deck, LVS, the drop with the workload's
+Sign-off left 1.9 ps of hold, less than the flow's own 2.1 ps, so the hold
+margin is thin. Paths into and out of the memories rest on their typical-only
+views and are estimates. The DRC deck, LVS, the drop with the workload's
 activity and the rest of sign-off have not been run on this layout.
