@@ -174,7 +174,9 @@ Transfers between floorplan regions are registered at both ends. A
 transport register added by placement goes on the dispatch link (edges 2 to
 3), the event link (edges 8 to 9) or the crossbar output (edges 10 to 11), and
 each one adds a cycle to the latency. The workload prints the latency of its
-first message as ``FIGURE latency_cycles N``, and N must not exceed 14.
+first message as ``FIGURE latency_cycles N``, and N must not exceed 14. On an
+idle block the latency is the same for every lane and destination, 11 cycles
+in this revision, and the bench checks it for each destination.
 
 Walk loop
 ---------
