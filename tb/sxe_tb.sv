@@ -117,6 +117,14 @@ module sxe_tb;
   int unsigned fairness_seen = 0;
   int unsigned fairness_gap[MAX_LANES];
 
+  // exact rotation among a fixed group of backlogged lanes
+  int rotation_port = -1;
+  bit rotation_member[MAX_LANES];
+  int rotation_size = 0;
+  int rotation_skip = 0;
+  int rotation_recent[$];
+  int unsigned rotation_checked = 0;
+
   // latency probe
   bit latency_armed = 1'b0;
   bit latency_waiting = 1'b0;
@@ -213,6 +221,7 @@ module sxe_tb;
       return;
     end
     if (port == fairness_port) check_rotation(port, lane);
+    if (port == rotation_port) check_group_rotation(port, lane);
     if (latency_waiting && lane == int'(latency_message[119:116]) && data[11:0] == latency_message[107:96]) begin
       latency_waiting = 1'b0;
       latency_cycles = core_cycle - latency_accept_cycle;
@@ -231,6 +240,26 @@ module sxe_tb;
         fail($sformatf("destination %0d: lane %0d passed over for %0d grants while backlogged", port, other,
                        fairness_gap[other]));
     end
+  endfunction
+
+  // check that every member of the group is granted once in each run of as many grants as members
+  // This is what round-robin requires while every member requests. Checking stops when a member has no
+  // event left for the destination, because the others then run on alone.
+  function automatic void check_group_rotation(int port, int lane);
+    if (rotation_skip > 0) begin
+      rotation_skip--;
+      return;
+    end
+    if (!rotation_member[lane]) fail($sformatf("destination %0d: event of lane %0d, which is not in the group", port, lane));
+    foreach (rotation_recent[i])
+      if (rotation_recent[i] == lane)
+        fail($sformatf("destination %0d: lane %0d granted again within %0d grants (last lanes %p) while %0d lanes are backlogged",
+                       port, lane, rotation_size, rotation_recent, rotation_size));
+    rotation_checked++;
+    rotation_recent.push_back(lane);
+    if (rotation_recent.size() >= rotation_size) void'(rotation_recent.pop_front());
+    for (int member = 0; member < lanes; member++)
+      if (rotation_member[member] && model.expected[member][port].size() == 0) rotation_port = -1;
   endfunction
 
   // decide drain and credit slots for the cluster

@@ -1,6 +1,10 @@
 // Test sequences
 
   localparam int SPARE_BASE = 1960;
+  localparam int IDLE_LATENCY = 11;
+  localparam int LOOP_HEAD = 40;
+  localparam int SHORT_HEAD = 48;
+  localparam int LOOP_LENGTH = 48;
 
   // report progress
   always begin
@@ -87,6 +91,10 @@
     end
     fairness_port = -1;
 
+    load_loops();
+    check_idle_latency();
+    check_group_rotations();
+
     note("random_dest: random destinations");
     load_standard(24, -1, 8, 8, 1, 24);
     set_ingress(1'b1);
@@ -101,6 +109,85 @@
     rate = real'(window_events) / real'(window_last - window_first + 1);
     $display("FIGURE random_events_per_cycle %0.3f", rate);
     check_status("random_dest");
+  endtask
+
+  // give every lane a two-node loop per destination, with a long and a short list over it
+  task automatic load_loops();
+    int first;
+    note("random_dest: loading a two-node loop per lane and destination");
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int port = 0; port < DESTINATIONS; port++) begin
+        first = 256 * lane + 128 + 2 * port;
+        write_node(lane, first, make_node(11'(first + 1), rng.word() >> 16, 3'(port), 4'(rng.below(16)), 4'(rng.below(4)), 1'b0));
+        write_node(lane, first + 1, make_node(11'(first), rng.word() >> 16, 3'(port), 4'(rng.below(16)), 4'(rng.below(4)), 1'b0));
+        write_head(lane, LOOP_HEAD + port, 11'(first), LOOP_LENGTH, int'(rng.below(32)));
+        write_head(lane, SHORT_HEAD + port, 11'(first), 2, int'(rng.below(32)));
+      end
+    end
+    settle_writes();
+  endtask
+
+  // measure the latency of single messages on an idle block, for every lane and destination
+  task automatic check_idle_latency();
+    int misses;
+    note($sformatf("random_dest: idle latency of every lane to every destination, expecting %0d cycles", IDLE_LATENCY));
+    cluster_all(64, 100);
+    core_cycles(40);
+    misses = 0;
+    for (int port = 0; port < DESTINATIONS; port++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        latency_cycles = -1;
+        latency_armed = 1'b1;
+        send(lane, SHORT_HEAD + port, random_price());
+        wait_idle(400, "random_dest idle latency");
+        if (latency_cycles != IDLE_LATENCY) begin
+          misses++;
+          fail($sformatf("lane %0d to destination %0d: idle latency %0d cycles, expected %0d", lane, port,
+                         latency_cycles, IDLE_LATENCY));
+        end
+      end
+    end
+    latency_armed = 1'b0;
+    note($sformatf("random_dest: %0d of %0d idle latencies off", misses, DESTINATIONS * lanes));
+  endtask
+
+  // backlog a group of lanes at one destination and check the grant order exactly
+  // Credits are held until the queue is full and then return in half of the cycles at random, so the
+  // arbiter sees cycles without a grant while every member requests. A regular credit pattern can line up
+  // with the group and hide a pointer that restarts.
+  task automatic check_group_rotations();
+    logic [7:0] groups[2] = '{8'b0010_0110, 8'b1111_1001};
+    int rounds;
+    note("random_dest: exact rotation among backlogged groups of lanes, slow credits");
+    for (int port = 0; port < DESTINATIONS; port++) begin
+      foreach (groups[g]) begin
+        rotation_size = 0;
+        for (int lane = 0; lane < MAX_LANES; lane++) begin
+          rotation_member[lane] = groups[g][lane] && lane < lanes;
+          rotation_size += int'(rotation_member[lane]);
+        end
+        if (rotation_size < 2) continue;
+        rotation_skip = 2 * rotation_size;
+        rotation_recent.delete();
+        rotation_checked = 0;
+        rotation_port = port;
+        drain_percent[port] = 0;
+        rounds = (6 + rotation_size - 1) / rotation_size;
+        for (int round = 0; round < rounds; round++)
+          for (int lane = 0; lane < lanes; lane++)
+            if (rotation_member[lane]) send(lane, LOOP_HEAD + port, random_price());
+        core_cycles(200);
+        drain_percent[port] = 50;
+        wait_idle(4000, "random_dest group rotation");
+        rotation_port = -1;
+        cluster_default(port);
+        if (rotation_checked < rounds * rotation_size * LOOP_LENGTH / 2)
+          fail($sformatf("destination %0d: only %0d grants checked for rotation among %0d lanes", port,
+                         rotation_checked, rotation_size));
+        note($sformatf("random_dest: destination %0d, group %b: %0d grants checked", port,
+                       groups[g], rotation_checked));
+      end
+    end
   endtask
 
   // rewrite nodes in use with their own values
@@ -218,6 +305,23 @@
           fail($sformatf("lane %0d lists of %0d: %0d events took %0d cycles (bubbles between lists)", lane,
                          bursts[burst], expected, port_last[lane] - port_first[lane] + 1));
       end
+    end
+
+    // rewrite one head entry while a message for another entry of the lane waits in every cycle
+    // The entry keeps its content, so only a read that loses its own index can change an event.
+    note("walk_pause: head writes against a message read in every cycle");
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int i = 0; i < 200; i++) send(lane, 1, random_price());
+      fork
+        wait_idle(2000, "walk_pause head write collisions");
+        begin
+          core_cycles(8 + lane);
+          for (int offset = 0; offset < 8; offset++) begin
+            core_cycles(offset);
+            host_write(head_address(lane, 2), model.head_table[lane][2]);
+          end
+        end
+      join
     end
 
     // walk the chains written during traffic
