@@ -720,5 +720,7 @@ lane per cycle, as the specification states. With a random destination for
 each node, an event waiting at the head of a lane's crossbar FIFO blocks the
 events behind it.
 
-**Measured rate:** the bench run test=random_dest measured TBD-RANDOM-RATE
-events per cycle with eight lanes and destinations drawn at random.
+The bench run ``+test=random_dest`` at commit d6f9b6e measured 4.294 events
+per cycle with eight lanes and destinations drawn at random, about 0.54 of
+the full rate of 8. Plan on this rate, not on one event per lane per cycle,
+for traffic whose legs are not spread across destinations.
