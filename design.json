@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/margilan_sxe_func.sdc",
-      "constraints/margilan_sxe_shift.sdc"
+      "constraints/margilan_sxe_func.sdc"
     ]
   },
   "goal": {
