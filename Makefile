@@ -135,9 +135,12 @@ own-checks: layout
 	test $$status = 0
 
 # every stage from a clean checkout, the whole sign-off run and the own checks
+# A release run adds --record to SIGNOFF_FLAGS, and runs/signoff.csv is committed from it.
+SIGNOFF_FLAGS ?= -j 4
+
 signoff: layout
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/margilan_sxe || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(call run_equivalence,$(FINAL_NETLIST)) || status=1; \
 	test $$status = 0

@@ -67,13 +67,18 @@ for {set y [expr {$y1 - $pitch / 2}]} {$y > $band_y1} {set y [expr {$y - $pitch}
 }
 set rows [lsort -real $rows]
 
+# Centre the columns on the core, so that the queues along the east edge
+# have a column over them as the ingress logic along the west edge does
+set columns [expr {int(($x1 - $x0) / $pitch) + 1}]
+set first_column [expr {$x0 + (($x1 - $x0) - ($columns - 1) * $pitch) / 2}]
+
 # Place each bump's points on the straps of its net under the pad
 set points {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
 set row_index 0
 foreach y $rows {
   set column 0
-  for {set x [expr {$x0 + $pitch / 2}]} {$x < $x1} {set x [expr {$x + $pitch}]} {
+  for {set x $first_column} {$x < $x1} {set x [expr {$x + $pitch}]} {
     set net [expr {($row_index + $column) % 2 ? "VSS" : "VDD"}]
     set found 0
     foreach strap [dict get $straps $net] {

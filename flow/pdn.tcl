@@ -32,3 +32,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -macro -cells {fakeram.* fakeregfile.*} -grid_over_boundary \
   -voltage_domains CORE -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Carry the macros' current up to the mesh over the macros themselves.
+# The core grid's M7 stops at each macro, so a queue's current ran along
+# M6 to the macro's edge before it could rise, and sign-off measured 3.4%.
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 1.6 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}

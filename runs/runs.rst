@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner
+(setup) and over both corners (hold), from the router's extraction unless the
+stage says sign-off. Overflow counts global-route tracks over the adjusted
+capacity. Area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 13 16 9 9 8 12 8 11
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - synth-1
+     - 349b7d8
+     - synthesis
+     - +7 (estimate)
+     - 0
+     - not timed
+     - none
+     - none
+     - 12,277
+   * - place-1
+     - before 24cff63
+     - placement
+     - -115.5
+     - -2,762
+     - not timed
+     - none
+     - none
+     - not recorded
+   * - place-2
+     - before 24cff63
+     - placement
+     - +11.6
+     - 0
+     - not timed
+     - none
+     - none
+     - not recorded
+   * - route-1
+     - before 24cff63
+     - GDS
+     - +12.9
+     - 0
+     - not recorded
+     - not recorded
+     - 0
+     - 16,834
+   * - route-2
+     - before 24cff63
+     - GDS
+     - +10.2
+     - 0
+     - +6.4
+     - 21 edges
+     - 0
+     - 16,118
+   * - route-3
+     - 11a16b5
+     - GDS, sign-off
+     - +15.6
+     - 0
+     - +6.9
+     - 29 edges
+     - 0
+     - 16,065
+
+The records give the cause and fix of each step.
+
+============  ================================================================
+Run           Record
+============  ================================================================
+synth-1       ``runs/synthesis.rst``: cell count, LANES kept at 8
+place-1, -2   ``runs/place-floorplan.rst``: outline, scan, setup repair
+              before legalization
+route-1, -2   ``runs/place-route.rst``: clock tree, scan reorder by clock
+              leaf, hold buffers halved
+route-3       ``runs/signoff-1.rst``: scan_out gating, the reorder fault that
+              equivalence found, and the first whole sign-off run
+============  ================================================================
