@@ -53,7 +53,7 @@ First review
        data, ``NODE_HI`` and the read data carry no reset, and a transfer in
        flight completes after the reset. A new access during the reset gets
        ERROR.
-     - ``test=bridge_reset``, with a core reset in each cycle of a write and
+     - ``test=reset_host``, with a core reset in each cycle of a write and
        of a read handshake, table contents and read data checked
    * - R4
      - A message dispatched before its list's head is rewritten still holds
@@ -62,7 +62,7 @@ First review
      - serious
      - Per-lane ``RETIRED`` count in status, and the node reuse rule of the
        interface specification.
-     - ``test=list_rewrite``, which rewrites a list while a message for it
+     - ``test=list_reuse``, which rewrites a list while a message for it
        waits and reuses the nodes once the rule allows
    * - R5
      - With synchronous resets, flops behind a clock gate whose enable is 0
@@ -107,7 +107,7 @@ First review
        controller, lists of one or two nodes leave a bubble between lists.
      - minor
      - The message FIFO sits in the lane column beside the walk controller.
-     - ``test=short_lists``, which checks the issue rate of each lane on lists
+     - ``test=walk_pause``, which checks the issue rate of each lane on lists
        of length 1, 2 and 3
    * - R10
      - After a credit gap, the queue must read the entry being written in the
@@ -123,13 +123,13 @@ First review
      - minor
      - The event carries no last-leg flag. A fully halted message emits no
        event and still counts as retired.
-     - ``test=eco_halt`` on the ECO revision, with the last leg and with all
-       legs halted
+     - A bench run on the ECO revision, with the last leg and with all
+       legs halted. Not written yet, because the ECO has not been started
    * - R12
      - The first message after a core reset counts as a sequence gap.
      - minor
      - The first message after a core reset sets the expected number.
-     - ``test=seq_reset``, a core reset followed by messages, gap count
+     - ``test=core_reset``, a core reset followed by messages, gap count
        checked
    * - R13
      - A lane number at or above ``LANES`` finds no message FIFO, and the
@@ -137,21 +137,23 @@ First review
      - minor
      - Such messages are dropped and counted as malformed. The lane field is
        4 bits wide.
-     - ``test=lane_range``, with each lane number from 0 to 15
+     - ``test=registers``, with each lane number from 0 to 15
    * - R14
      - The central band carries about 1.8 W/mm2. Fed at one point per bump at
        a 50 um bump pitch, its drop reaches the whole 3% budget.
      - minor
      - Each bump is modelled as feed points along its pad's width, and bumps
        sit over the central band.
-     - Sign-off IR drop in the first full pass
+     - Sign-off IR drop. The first whole run measured 3.39% at the queue
+       memories, a miss that led to M7 straps over the macros and a centred
+       bump array (``runs/signoff-1.rst``)
    * - R15
      - A flat level of 82,000 cells was estimated at about 140 minutes to
        GDS, from OpenROAD's run time.
      - not a fault
      - None needed. The router in use took about three minutes for 80,000
        cells on the build machine.
-     - CI run time recorded in the first landing with the flow
+     - A CI run from a clean clone, flow to GDS included, took 18 minutes
 
 Second review
 =============
@@ -195,7 +197,7 @@ Second review
        retired when its last node read issues, or when its empty list is
        taken. Messages retire in dispatch order. Nodes are free once
        RETIRED - D, as a signed 32-bit difference, is zero or more.
-     - ``test=list_rewrite``, including counts near the wrap
+     - ``test=list_reuse``, including counts near the wrap
    * - C4
      - An address phase in the first cycles after ``fabric_rst_n`` rises
        arrives while the slave's synchronized reset is still asserted. The
@@ -204,7 +206,7 @@ Second review
      - serious
      - A small front end outside the synchronized reset answers such an
        address phase with the two-cycle ERROR.
-     - ``test=fabric_reset``, with an access in each of the first cycles
+     - ``test=reset_host``, with an access in each of the first cycles
        after the reset ends
    * - C5
      - The rounding of the scaled price was not fixed. Halves of negative
@@ -214,7 +216,7 @@ Second review
      - minor
      - Add 2^(s-1), shift right arithmetically, then saturate. Halves round
        toward plus infinity.
-     - ``test=scale_edges``, with the worked examples of the interface
+     - ``test=scaler``, with the worked examples of the interface
        specification and random prices, multipliers and scales
    * - C6
      - ``in_ready`` rises as soon as the core domain leaves reset, before the
@@ -223,7 +225,7 @@ Second review
      - serious
      - ``CTRL.INGRESS_ENABLE``, cleared by a core reset, holds ``in_ready``
        low until the host sets it.
-     - ``test=ingress_enable``, with messages offered before and after the
+     - ``test=core_reset``, with messages offered before and after the
        bit is set and cleared
 
 Later changes

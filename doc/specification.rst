@@ -586,9 +586,14 @@ the 31,778 um2 of macros at a starting utilization of 60%.
 
 Both sides are rounded up to whole placement rows (0.27 um) and sites
 (0.054 um). The planned outline is 156 um wide and 468 um tall (73,008 um2),
-which corresponds to 12,027 um2 of cells. It stays planned until synthesis.
-Each further 1,000 um2 of cells adds about 5.3 um of height and 1.8 um of
-width.
+which corresponds to 12,027 um2 of cells. Each further 1,000 um2 of cells
+adds about 5.3 um of height and 1.8 um of width.
+
+At RTL freeze (commit 349b7d8) synthesis gave 14,159 um2 of cells with every
+flop counted as its scan twin. The core is therefore 159.84 um wide and
+479.52 um tall (3.00:1), 76,646 um2 at 59.9% utilization, inside a die of
+164.16 by 483.84 um. The floorplan script derives and prints these figures
+from the netlist.
 
 The height must hold the macro stack of two node-memory bands and the central
 band, and the width must hold four lane columns, so :math:`H_{min}` and
@@ -727,16 +732,19 @@ densest region, with 20 mW of head tables and queues and most of the flops.
 At an estimated 1.8 W/mm2 over its 0.020 mm2 it draws about 36 mW.
 
 The grid is fed at points on the M9 straps that stand for the chip's bump
-array. The block assumes VDD and VSS bumps alternating on a 50 um square pitch
-with pads 25 um wide. The array is centred on the block, which at the planned
-outline puts three columns at x = 28, 78 and 128 um and nine rows from
-y = 34 um to 434 um. Three of these rows (y = 184, 234 and 284 um) fall over
-the central band. Each bump is modelled as feed points on each M9 strap of
-its net that passes under its pad, not as a single point. By estimate, a
-single point per bump at this pitch would use the whole 3% budget in the
-central band. The
-bump pitch and pad width are the block's assumptions and must be confirmed with
-chip integration.
+array. The block assumes VDD and VSS bumps in a checkerboard at a 30 um
+pitch, with rows 20 um apart over the central band and pads 16 um wide. The
+columns are centred on the core, at x = 7 to 157 um, so that the queues along
+the east edge and the ingress along the west edge each have a column over
+them. Each bump is modelled as feed points on each M9 strap of its net that
+passes under its pad, not as a single point, which gives 95 VDD and 114 VSS
+points. By estimate, one point per bump at a 50 um pitch would use the whole
+3% budget in the central band. Sign-off computes the drop at the typical
+corner with the workload's activity. The bump pitch and pad width are the
+block's assumptions and must be confirmed with chip integration.
+
+Over the macros the grid carries its own M7 straps, joined to M6 below and
+M8 above, so that a memory's current rises to the mesh over the memory itself.
 
 
 Clock plan
@@ -753,6 +761,13 @@ under the central part of the tree.
 
 ``fabric_clk`` also enters on the south edge and feeds a small tree at the host
 logic in the central band. Both trees also carry the scan shift clocks.
+
+This revision does not build the trunk by hand yet. The tree builder builds
+one tree for all core registers from the south-edge pin, estimated on M5, and
+each memory's clock pin is hung after the tree on a buffer of its own beside
+the nearest ungated register leaf. The core tree's insertion delay is 417 ps
+at SS, and the port registers of every interface lie within 24.6 ps of their
+mean arrival (sign-off run ``signoff-1``).
 
 
 Halted-series ECO provisions
