@@ -52,7 +52,19 @@ the core grid's M7 straps stopped at the macro, so a queue's current ran on
 M6 to the macro's edge before it could rise to the mesh. The macro grid now
 carries its own M7 straps at a 5.4 um pitch, joined to M6 and M8 over the
 macros. The bump array was also centred on the core, which puts a column of
-bumps over the queues along the east edge. Both changes are judged in the
-next run.
+bumps over the queues along the east edge. Each change was judged by the
+sign-off checks ``power`` and ``ir`` alone, on the workload's activity at the
+typical corner.
+
+=======================================  ==========  ==========
+Grid and bumps                           VDD drop    VSS drop
+=======================================  ==========  ==========
+``signoff-1``: first grid, 5 columns     3.39%       3.17%
+``ir2``: first grid, centred columns     2.99%       2.86%
+``ir3``: M7 over macros, centred         2.67%       2.54%
+=======================================  ==========  ==========
+
+The layout of ``ir3`` was built from commit d1ed7d8. Its setup slack in the
+router's timing was +15.5 ps and the router left no violation.
 
 The record check fails until a release run writes ``runs/signoff.csv``.
