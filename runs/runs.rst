@@ -4,7 +4,10 @@ Runs
 Each row is one run that decided something. Slack is at the slow corner
 (setup) and over both corners (hold), from the router's extraction unless the
 stage says sign-off. Overflow counts global-route tracks over the adjusted
-capacity. Area is the standard-cell area without fill.
+capacity. In every layout run global routing ended with some edges one
+track over the adjusted capacity but none short of physical tracks, and
+detailed routing left no violation. Area is the standard-cell area without
+fill.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +68,7 @@ capacity. Area is the standard-cell area without fill.
      - 0
      - 16,118
    * - route-3
-     - 11a16b5
+     - 24cff63
      - GDS, sign-off
      - +15.6
      - 0
@@ -73,6 +76,15 @@ capacity. Area is the standard-cell area without fill.
      - 29 edges
      - 0
      - 16,065
+   * - route-4
+     - d1ed7d8
+     - GDS, drop only
+     - +15.5
+     - 0
+     - +6.6
+     - 16 edges
+     - 0
+     - 16,218
 
 The records give the cause and fix of each step.
 
@@ -86,4 +98,6 @@ route-1, -2   ``runs/place-route.rst``: clock tree, scan reorder by clock
               leaf, hold buffers halved
 route-3       ``runs/signoff-1.rst``: scan_out gating, the reorder fault that
               equivalence found, and the first whole sign-off run
+route-4       ``runs/signoff-1.rst``: M7 over the macros and the centred
+              bumps, judged by the drop checks alone
 ============  ================================================================
