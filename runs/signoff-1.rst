@@ -2,9 +2,9 @@ First whole sign-off run
 ========================
 
 The layout of route-3 was built from commit 24cff63 (RTL of 349b7d8) and
-judged by the whole sign-off run in both modes, at the SS, TT and FF corners
-with extracted parasitics. It took 64 minutes on four cores while other runs
-shared the machine.
+judged, with the sources of commit 11a16b5, by the whole sign-off run in both
+modes, at the SS, TT and FF corners with extracted parasitics. It took 64
+minutes on four cores while other runs shared the machine.
 
 Scan chain end
 --------------
