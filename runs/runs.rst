@@ -69,7 +69,7 @@ fill.
      - 16,118
    * - route-3
      - 24cff63
-     - GDS, sign-off
+     - GDS
      - +15.6
      - 0
      - +6.9
@@ -85,6 +85,15 @@ fill.
      - 16 edges
      - 0
      - 16,218
+   * - signoff-2
+     - d1ed7d8
+     - GDS, sign-off PASS
+     - +19.7
+     - 0
+     - +6.3
+     - 16 edges
+     - 0
+     - 15,753
 
 The records give the cause and fix of each step.
 
@@ -100,4 +109,6 @@ route-3       ``runs/signoff-1.rst``: scan_out gating, the reorder fault that
               equivalence found, and the first whole sign-off run
 route-4       ``runs/signoff-1.rst``: M7 over the macros and the centred
               bumps, judged by the drop checks alone
+signoff-2     ``runs/signoff-2.rst``: the release run from a fresh clone,
+              SIGNOFF PASS and the own checks
 ============  ================================================================
