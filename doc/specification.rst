@@ -766,8 +766,8 @@ This revision does not build the trunk by hand yet. The tree builder builds
 one tree for all core registers from the south-edge pin, estimated on M5, and
 each memory's clock pin is hung after the tree on a buffer of its own beside
 the nearest ungated register leaf. The core tree's insertion delay is 417 ps
-at SS, and the port registers of every interface lie within 24.6 ps of their
-mean arrival (sign-off run ``signoff-1``).
+at SS, the skew is 61.0 ps, and the port registers of every interface lie
+within 16.5 ps of their mean arrival (sign-off run ``signoff-2``).
 
 
 Halted-series ECO provisions
