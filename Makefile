@@ -153,12 +153,8 @@ ci:
 	$(MAKE) --no-print-directory layout-gate
 	@echo "ci: early sign-off on the placed layout"
 	$(MAKE) --no-print-directory signoff-early
-	@echo "ci: floorplan, scan and Vt checks"
-	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(abspath $(FINAL_DEF))
-	scripts/vt_share.tcl $(FINAL_DEF)
-	@echo "ci: four-state reset and scan shift on the routed netlist"
-	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	@echo "ci: floorplan, Vt, four-state reset and scan shift checks"
+	$(MAKE) --no-print-directory own-checks
 	@echo "ci: equivalence of the routed netlist"
 	$(call run_equivalence,$(FINAL_NETLIST))
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 5 passed, 0 failed"
