@@ -60,7 +60,7 @@ while {[gets $listing line] >= 0} {
 }
 close $listing
 
-set new_listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set new_listing [open $::env(RESULTS_DIR)/scan_chains_ordered.txt w]
 set moved 0
 dict for {number members} $chains {
   set first [lindex $members 0]
