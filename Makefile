@@ -100,6 +100,17 @@ LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_SDC := $(FUNC_SDC)
 -include flow/flow.mk flow/handoff.mk
 
+# The layout is redone when the netlist's stamp, the constraints, the layout scripts or settings change.
+LAYOUT_STAMP := $(call stamp,layout,$(LAYOUT_SDC) $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG),$(SYNTH_STAMP) $(LAYOUT_WORK) $(LAYOUT_THREADS) $(TOOL_VERSIONS))
+
+.PHONY: layout
+
+layout: $(LAYOUT_STAMP)
+
+$(LAYOUT_STAMP): $(SYNTH_STAMP)
+	$(MAKE) --no-print-directory layout-run
+	$(call close_stamp,layout)
+
 # threshold-voltage mix of the latest netlist or layout
 VT_SHARE_INPUT ?= $(SYNTH_NETLIST)
 

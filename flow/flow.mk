@@ -39,7 +39,7 @@ define layout_def
 	mv $(LAYOUT_RESULTS)/$(1).odb.def $(LAYOUT_RESULTS)/$(1).def
 endef
 
-.PHONY: floorplan place cts route layout layout-picture layout-check layout-bumps
+.PHONY: floorplan place cts route layout-run layout-picture layout-check layout-bumps
 
 floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT_MAKE) floorplan
@@ -58,7 +58,7 @@ route: cts
 	$(LAYOUT_MAKE) route
 	$(call layout_def,5_route)
 
-layout: route
+layout-run: route
 	$(LAYOUT_MAKE) finish
 	for view in def gds v sdc; do \
 	  cp $(LAYOUT_RESULTS)/6_final.$$view $(LAYOUT_WORK)/results/final.$$view; \
