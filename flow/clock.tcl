@@ -30,3 +30,6 @@ foreach inst [$block getInsts] {
 }
 close $listing
 puts "Clock: $count memory clock pins held off the tree"
+
+# Lay the core clock trunk and its branches
+source [file join [file dirname [info script]] clock_trunk.tcl]

@@ -2,6 +2,9 @@
 
 set block [ord::get_db_block]
 
+# Even out the taps of the core clock trunk
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -53,6 +53,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN ?= 5
+export SETUP_SLACK_MARGIN ?= 10
 
 # Routing and final report
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl

@@ -46,7 +46,29 @@ foreach valid [get_ports dst_valid*] {
 }
 set_io_pin_constraint -region right:$band -pin_names $east
 
-# Host bus, clocks, resets and scan on the south edge
-set south [port_names {ahb_* core_clk fabric_clk core_rst_n fabric_rst_n scan_*}]
+# Put the core clock under the south lane column nearest the middle, where
+# the clock trunk climbs to the central band
+set core [$block getCoreArea]
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_2048x39" && [[$inst getBBox] yMin] < $middle} {
+    lappend memories [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set west [$core xMin]
+set trunk_x 0
+foreach memory [lsort -integer -index 0 $memories] {
+  set column_x [expr {($west + [lindex $memory 0]) / 2}]
+  if {abs($column_x - $die_middle) < abs($trunk_x - $die_middle)} {
+    set trunk_x $column_x
+  }
+  set west [lindex $memory 1]
+}
+place_pin -pin_name core_clk -layer M5 -location [list [expr {double($trunk_x) / $dbu}] 0] -force_to_die_boundary
+puts [format "Pins: core_clk at x %.3f um" [expr {double($trunk_x) / $dbu}]]
+
+# Host bus, the fabric clock, resets and scan on the south edge
+set south [port_names {ahb_* fabric_clk core_rst_n fabric_rst_n scan_*}]
 set_io_pin_constraint -region bottom:* -pin_names $south
-puts "Pins: [llength [port_names in_*]] west, [llength $east] east, [llength $south] south"
+puts "Pins: [llength [port_names in_*]] west, [llength $east] east, [expr {[llength $south] + 1}] south"

@@ -1,0 +1,143 @@
+# Clock tap balance
+
+# The tree builder balances each tap's tree on its own, and the taps differ
+# in sinks and in their way from the hub, so their mean arrivals spread by
+# 80 ps. Delay every tap but the latest with buffers ahead of its tap buffer,
+# and size the last of them, until its mean is nearest the latest.
+
+set block [ord::get_db_block]
+set delay_cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set delay_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set most_delays 8
+
+proc tap_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master getType] eq "BLOCK"} {
+        continue
+      }
+      if {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+        lappend pins [get_pins [$iterm getName]]
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# Measure each tap at the slow corner
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(tap_central|branch_lane\d+)$} [$inst getName]]} {
+    set output [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    lappend taps [list $inst [tap_pins $output]]
+  }
+}
+set target 0.0
+set means {}
+foreach tap $taps {
+  lassign $tap inst pins
+  set mean [mean_arrival $pins]
+  dict set means [$inst getName] $mean
+  set target [expr {max($target, $mean)}]
+}
+
+# Add delay buffers ahead of each early tap
+set added 0
+foreach tap $taps {
+  lassign $tap inst pins
+  set name [$inst getName]
+  set before [dict get $means $name]
+  set mean $before
+  set step 0.0
+  set count 0
+  while {$count < $most_delays && $target - $mean > $step / 2} {
+    set input [input_of $inst]
+    set feed [$input getNet]
+    $inst setDoNotTouch 0
+    $feed setDoNotTouch 0
+    set buffer [odb::dbInst_create $block $delay_cell ${name}_delay_$count]
+    set net [odb::dbNet_create $block ${name}_delay_${count}_out]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $feed
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    set location [$inst getLocation]
+    $buffer setLocation [expr {[lindex $location 0] - ($count + 1) * [$delay_cell getWidth]}] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    foreach object [list $inst $feed $buffer $net] {
+      $object setDoNotTouch 1
+    }
+    estimate_parasitics -placement
+    set last $mean
+    set mean [mean_arrival $pins]
+    set step [expr {$mean - $last}]
+    incr count
+    incr added
+  }
+
+  # Size the last delay buffer for the closest mean
+  if {$count > 0} {
+    $buffer setDoNotTouch 0
+    set best [$buffer getMaster]
+    set best_error [expr {abs($target - $mean)}]
+    foreach size $delay_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set trial [mean_arrival $pins]
+      if {abs($target - $trial) < $best_error} {
+        set best [$buffer getMaster]
+        set best_error [expr {abs($target - $trial)}]
+      }
+    }
+    $buffer swapMaster $best
+    $buffer setDoNotTouch 1
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins]
+  }
+  puts [format "Clock balance: %-24s %5d registers, mean %6.1f ps, %d delays, now %6.1f ps" \
+    $name [llength $pins] $before $count $mean]
+}
+puts [format "Clock balance: %d delay buffers, taps aimed at %.1f ps" $added $target]
