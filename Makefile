@@ -143,6 +143,7 @@ own-checks: layout
 	scripts/vt_share.tcl $(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory clock-latency || status=1; \
 	test $$status = 0
 
 # every stage from a clean checkout, the whole sign-off run and the own checks

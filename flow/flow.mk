@@ -39,7 +39,7 @@ define layout_def
 	mv $(LAYOUT_RESULTS)/$(1).odb.def $(LAYOUT_RESULTS)/$(1).def
 endef
 
-.PHONY: floorplan place cts route layout-run layout-picture layout-check layout-bumps
+.PHONY: floorplan place cts route layout-run layout-picture layout-check layout-bumps clock-latency
 
 floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT_MAKE) floorplan
@@ -84,3 +84,16 @@ layout-bumps:
 	$(LAYOUT_MAKE) OPENROAD_EXE=$(shell command -v openroad) \
 	  BUMPS_DEF=$(LAYOUT_BUMPS_DEF) BUMPS_TOML=$(LAYOUT_RESULTS)/power_sources.toml \
 	  RUN_SCRIPT=$(LAYOUT_SCRIPTS)/bumps.tcl run
+
+# Measure the clock latency at the port registers at each corner
+LATENCY_REPORT ?= $(LAYOUT_REPORTS)/clock_latency.txt
+clock-latency:
+	rm -f $(LATENCY_REPORT)
+	for corner in SS:WC TT:TC FF:BC; do \
+	  $(LAYOUT_MAKE) CORNER=$${corner#*:} LATENCY_CORNER=$${corner%:*} \
+	    LATENCY_DEF=$(LAYOUT_RESULTS)/6_final.def LATENCY_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	    LATENCY_SDC=$(abspath $(LAYOUT_SDC)) LATENCY_OUT=$(LATENCY_REPORT) \
+	    RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/../scripts/clock_latency.tcl) \
+	    RUN_LOG_NAME_STEM=latency_$${corner%:*} run > /dev/null || exit 1; \
+	done
+	cat $(LATENCY_REPORT)

@@ -1,0 +1,144 @@
+# Clock latency at the port registers
+
+# Load one corner's libraries, the routed layout and its parasitics
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_def $::env(LATENCY_DEF)
+read_spef $::env(LATENCY_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(LATENCY_SDC)
+set block [ord::get_db_block]
+set corner $::env(LATENCY_CORNER)
+puts "Latency: [file tail $::env(LATENCY_DEF)] at $corner"
+foreach clock {core_clk fabric_clk} {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    puts "Latency: the constraints define no $clock"
+    exit 1
+  }
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}
+}
+
+proc plain_name {name} {
+  string map {\\ ""} $name
+}
+
+# Walk from a port through logic to the first registers
+proc port_registers {bterm} {
+  set found [dict create]
+  set seen [dict create]
+  set nets [list [$bterm getNet]]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set found [plain_name [$inst getName]]/CLK 1
+        continue
+      }
+      if {[[$inst getMaster] getType] eq "BLOCK" || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {$input ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  dict keys $found
+}
+
+# Index the clock pins of every register and memory
+set arrivals [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set arrivals [plain_name [get_full_name $pin]] [get_property $pin arrival_max_rise]
+}
+
+proc summary {label clock names} {
+  global arrivals corner
+  set values {}
+  foreach name $names {
+    if {![dict exists $arrivals $name]} {
+      puts "Latency: no clock arrival at $name"
+      exit 1
+    }
+    lappend values [dict get $arrivals $name]
+  }
+  if {[llength $values] == 0} {
+    puts "Latency: no registers for $label"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set line [format "%-4s %-14s %-11s %6d %7.1f %7.1f %7.1f %6.1f %6.1f" $corner $label $clock \
+    [llength $values] $low $mean $high [expr {$high - $low}] [expr {max($high - $mean, $mean - $low)}]]
+  puts $line
+  puts $::output $line
+}
+
+set output [open $::env(LATENCY_OUT) a]
+if {[tell $output] == 0} {
+  puts $output [format "%-4s %-14s %-11s %6s %7s %7s %7s %6s %6s" \
+    corner group clock pins min mean max spread off]
+}
+
+# Port registers of each interface
+foreach interface {
+  {ingress        core_clk   {in_*}}
+  {credits        core_clk   {dst_credit*}}
+  {link           core_clk   {dst_link_up}}
+  {destinations   core_clk   {dst_valid* dst_data*}}
+  {host           fabric_clk {ahb_*}}
+} {
+  lassign $interface label clock patterns
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [plain_name [$bterm getName]]]} {
+        foreach name [port_registers $bterm] {
+          dict set registers $name 1
+        }
+      }
+    }
+  }
+  summary $label $clock [dict keys $registers]
+}
+
+# Every register and memory of each clock
+foreach clock {core_clk fabric_clk} {
+  set registers {}
+  set memories {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set name [plain_name [get_full_name $pin]]
+    if {[[[$block findInst [file dirname $name]] getMaster] getType] eq "BLOCK"} {
+      lappend memories $name
+    } else {
+      lappend registers $name
+    }
+  }
+  summary "all registers" $clock $registers
+  if {[llength $memories] > 0} {
+    summary "all memories" $clock $memories
+  }
+}
+close $output
