@@ -750,24 +750,43 @@ M8 above, so that a memory's current rises to the mesh over the memory itself.
 Clock plan
 ==========
 
-``core_clk`` enters at the middle of the south edge and runs on a trunk on the
-upper signal layers, over the south band, to the centre of the central band.
-From there a tree covers the central band, and one branch runs up each lane
-column in both bands. The SRAM clock pins hang on the register tree. The node
-memory's clock pin is near its top edge, at the far end of a north-band column
-and next to the central band in the south band. Clock gates sit at the leaves,
-beside the flops they gate. All core port registers are in the central band,
-under the central part of the tree.
+``core_clk`` enters on the south edge under the south lane column nearest the
+middle of the block (lane 6's) and climbs that column on a trunk of five
+placed buffers, about 52 um apart, to a hub in the centre of the central band.
+The hub drives three buffers. One is the tap of the central band, and the
+other two are headers at the inner edges of the two lane bands. Each header
+drives one branch buffer at the foot of every lane column in its band, and
+each branch buffer is the tap of its column. The trunk and branch nets are
+routed with double width and spacing, and the flow keeps every cell of the
+trunk where it is placed.
 
-``fabric_clk`` also enters on the south edge and feeds a small tree at the host
-logic in the central band. Both trees also carry the scan shift clocks.
+Each clock pin joins the tap of the region it is placed in. Pins in the
+central band join the central tap. Pins in a lane band join the tap of the
+column that ends at the next memory to their east, which is the column of the
+lane whose memory that is. The placer does not keep a lane's logic in its own
+column, so a tap clocks what lies in its column, whichever module it belongs
+to.
 
-This revision does not build the trunk by hand yet. The tree builder builds
-one tree for all core registers from the south-edge pin, estimated on M5, and
-each memory's clock pin is hung after the tree on a buffer of its own beside
-the nearest ungated register leaf. The core tree's insertion delay is 417 ps
-at SS, the skew is 61.0 ps, and the port registers of every interface lie
-within 16.5 ps of their mean arrival (sign-off run ``signoff-2``).
+The tree builder then builds a tree below each tap. The trees behind the clock
+gates are built first, so that each tap's tree starts a gate early by the
+delay behind it, and gated and free registers of a tap arrive together. The
+taps differ in their number of pins and in their way from the hub, so their
+mean arrivals spread by about 80 ps. After the trees are built, each tap except
+the latest gets delay buffers ahead of its tap buffer, and the last of them is
+sized, until its mean arrival at its registers is within a few picoseconds of
+the latest tap's.
+
+The SRAM clock pins are taken off the clock net before the tree is built and
+hung afterwards on a buffer of their own, fed from the same net as the nearest
+ungated register leaf. Each memory thus sees about the registers' latency
+without loading their leaf.
+
+``fabric_clk`` also enters on the south edge and feeds a small tree of its own
+at the host logic. Both trees also carry the scan shift clocks.
+
+The insertion delay and skew at the port registers of each interface are
+measured on the routed layout at each corner by ``make clock-latency`` and
+recorded in ``runs/clock-trunk.rst``.
 
 
 Halted-series ECO provisions
