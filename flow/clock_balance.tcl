@@ -46,27 +46,13 @@ proc mean_arrival {pins} {
   expr {$total / [llength $pins]}
 }
 
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-}
-
 # Measure each tap at the slow corner
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set taps {}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(tap_central|branch_lane\d+)$} [$inst getName]]} {
-    set output [[lindex [$inst getITerms] 0] getNet]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [$iterm getNet]
-      }
-    }
-    lappend taps [list $inst [tap_pins $output]]
+    lappend taps [list $inst [tap_pins [driven_net $inst]]]
   }
 }
 set target 0.0
@@ -88,25 +74,18 @@ foreach tap $taps {
   set step 0.0
   set count 0
   while {$count < $most_delays && $target - $mean > $step / 2} {
-    set input [input_of $inst]
+    set input [lindex [signal_inputs $inst] 0]
     set feed [$input getNet]
     $inst setDoNotTouch 0
     $feed setDoNotTouch 0
-    set buffer [odb::dbInst_create $block $delay_cell ${name}_delay_$count]
-    set net [odb::dbNet_create $block ${name}_delay_${count}_out]
+    lassign [$inst getLocation] x y
+    set x [expr {$x - ($count + 1) * [$delay_cell getWidth] + [$delay_cell getWidth] / 2}]
+    set y [expr {$y + [$delay_cell getHeight] / 2}]
+    set buffer [add_buffer $delay_cell ${name}_delay_$count $x $y $feed]
+    set net [driven_net $buffer]
     $net setSigType CLOCK
     $input disconnect
     $input connect $net
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $feed
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $net
-      }
-    }
-    set location [$inst getLocation]
-    $buffer setLocation [expr {[lindex $location 0] - ($count + 1) * [$delay_cell getWidth]}] [lindex $location 1]
-    $buffer setPlacementStatus PLACED
     foreach object [list $inst $feed $buffer $net] {
       $object setDoNotTouch 1
     }

@@ -1,14 +1,10 @@
 # Memory clocks and repair after the tree
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] odb_procs.tcl]
 
 # Even out the taps of the core clock trunk
 source [file join [file dirname [info script]] clock_balance.tcl]
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 # Trace a clock net up to its port through buffers and inverters, giving none behind a clock gate
 proc ungated_root {net} {
@@ -106,24 +102,12 @@ dict for {key pin_names} $pins {
     }
   }
   set name clkbuf_memory_$count
-  set buffer [odb::dbInst_create $block $root_cell $name]
-  set output [odb::dbNet_create $block ${name}_net]
+  set x [expr {$x - 2 * $dbu + [$root_cell getWidth] / 2}]
+  set output [driven_net [add_buffer $root_cell $name $x $y $feed]]
   $output setSigType CLOCK
-  foreach mterm [$root_cell getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$mterm getIoType] eq "INPUT"} {
-      [$buffer findITerm [$mterm getName]] connect $feed
-    } else {
-      [$buffer findITerm [$mterm getName]] connect $output
-    }
-  }
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $output
   }
-  $buffer setLocation [expr {$x - 2 * $dbu}] [expr {$y - [$root_cell getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
   set farthest [expr {max($farthest, $best_distance)}]
   incr count
 }

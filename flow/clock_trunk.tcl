@@ -8,41 +8,7 @@ set trunk_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 set branch_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set trunk_step [expr {60 * $dbu}]
 
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc add_buffer {master name x y input} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$mterm getIoType] eq "INPUT"} {
-      [$inst findITerm [$mterm getName]] connect $input
-    } else {
-      [$inst findITerm [$mterm getName]] connect $output
-    }
-  }
-  set x [expr {$x - [$master getWidth] / 2}]
-  set y [expr {$y - [$master getHeight] / 2}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
+source [file join [file dirname [info script]] odb_procs.tcl]
 
 # Find the bands and lane columns from the node memories
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -122,11 +88,11 @@ for {set index 0} {$index < $segments} {incr index} {
     set y $hub_y
   }
   set inst [add_buffer $trunk_cell clock_trunk_$index $x $y $input]
-  set input [output_net $inst]
+  set input [driven_net $inst]
   lappend trunk_nets $input
 }
 set hub [add_buffer $trunk_cell clock_hub $hub_x $hub_y $input]
-set hub_net [output_net $hub]
+set hub_net [driven_net $hub]
 lappend trunk_nets $hub_net
 
 # Feed the central tap and the two headers from the hub
@@ -136,18 +102,18 @@ set headers [dict create \
   south [add_buffer $trunk_cell clock_header_south $hub_x [expr {$south_top + 2 * $row}] $hub_net] \
   north [add_buffer $trunk_cell clock_header_north $hub_x [expr {$north_bottom - 2 * $row}] $hub_net]]
 foreach band {south north} {
-  lappend trunk_nets [output_net [dict get $headers $band]]
+  lappend trunk_nets [driven_net [dict get $headers $band]]
 }
 
 # Put a branch buffer at the foot of each lane column
-set taps [dict create central [output_net $central]]
+set taps [dict create central [driven_net $central]]
 dict for {lane bounds} $column_bounds {
   lassign $bounds band west x0
   set x [expr {($west + $x0) / 2}]
   set y [expr {$band eq "south" ? $south_top - 2 * $row : $north_bottom + 2 * $row}]
-  set input [output_net [dict get $headers $band]]
+  set input [driven_net [dict get $headers $band]]
   set branch [add_buffer $branch_cell clock_branch_lane$lane $x $y $input]
-  dict set taps $lane [output_net $branch]
+  dict set taps $lane [driven_net $branch]
 }
 
 # Move every sink to the tap of its column or of the central band
@@ -185,10 +151,12 @@ for {set index 0} {$index < $segments} {incr index} {
   [$block findInst clock_trunk_$index] setDoNotTouch 1
 }
 foreach net $trunk_nets {
+  $net setSigType CLOCK
   $net setDoNotTouch 1
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 foreach net [dict values $taps] {
+  $net setSigType CLOCK
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       [$iterm getInst] setDoNotTouch 1
@@ -207,7 +175,7 @@ while {[llength $pending] > 0} {
     if {![$iterm isInputSignal] || ![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
-    set gated [output_net $inst]
+    set gated [driven_net $inst]
     if {$gated ne "NULL"} {
       lappend gated_nets [$gated getName]
       lappend pending $gated

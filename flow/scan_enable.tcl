@@ -5,12 +5,9 @@ set db [ord::get_db]
 set buffer [$db findMaster [regsub {x[0-9]+_} $::env(HOLD_BUF_CELL) {x4_}]]
 set leaf_size 24
 
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+source [file join [file dirname [info script]] odb_procs.tcl]
 
-proc add_buffer {master name points input} {
+proc add_enable_buffer {master name points input} {
   set block [ord::get_db_block]
   set x 0
   set y 0
@@ -37,7 +34,7 @@ proc add_branch {master name pins input leaf_size} {
     lappend points $point
     lappend entries [list $iterm {*}$point]
   }
-  set branch [add_buffer $master $name $points $input]
+  set branch [add_enable_buffer $master $name $points $input]
   set entries [lsort -integer -index 2 $entries]
   set leaves 0
   for {set first 0} {$first < [llength $entries]} {incr first $leaf_size} {
@@ -46,7 +43,7 @@ proc add_branch {master name pins input leaf_size} {
     foreach entry $run {
       lappend run_points [lrange $entry 1 2]
     }
-    set leaf [add_buffer $master ${name}_$leaves $run_points $branch]
+    set leaf [add_enable_buffer $master ${name}_$leaves $run_points $branch]
     foreach entry $run {
       [lindex $entry 0] connect $leaf
     }

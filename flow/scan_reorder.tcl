@@ -6,22 +6,10 @@
 
 set block [ord::get_db_block]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source [file join [file dirname [info script]] odb_procs.tcl]
 
 proc single_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
+  set inputs [signal_inputs $inst]
   expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}
 }
 

@@ -7,24 +7,7 @@ set db [ord::get_db]
 set chain_plan {core_clk 15 fabric_clk 1}
 set async_inputs {core_rst_n fabric_rst_n}
 
-proc signal_inputs {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
-  return $inputs
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source [file join [file dirname [info script]] odb_procs.tcl]
 
 # Trace a clock pin back through buffers and clock gates to its port
 set ::clock_of_net {}
@@ -45,7 +28,7 @@ proc clock_source {iterm} {
       set source [[lindex $bterms 0] getName]
       break
     }
-    set driver [net_driver $net]
+    set driver [driver_of $net]
     if {$driver eq "NULL"} {
       break
     }
@@ -74,7 +57,7 @@ proc data_source {iterm} {
     if {[llength $bterms] > 0} {
       return [list port [[lindex $bterms 0] getName]]
     }
-    set driver [net_driver $net]
+    set driver [driver_of $net]
     if {$driver eq "NULL"} {
       break
     }
@@ -89,11 +72,6 @@ proc data_source {iterm} {
     set net [[lindex $inputs 0] getNet]
   }
   return {}
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # Sort scan flops by clock
@@ -197,7 +175,7 @@ proc remove_dangling {inst} {
     if {[llength [$net getBTerms]] > 0} {
       continue
     }
-    set driver [net_driver $net]
+    set driver [driver_of $net]
     set loads [expr {[llength [$net getITerms]] - ($driver eq "NULL" ? 0 : 1)}]
     if {$loads > 0} {
       continue
@@ -252,7 +230,7 @@ foreach chain $chains {
 
   # Free scan_out from its tie and drive it from the chain
   set out [port_net "scan_out\[$number\]"]
-  set driver [net_driver $out]
+  set driver [driver_of $out]
   if {$driver ne "NULL"} {
     set old [$driver getInst]
     $driver disconnect

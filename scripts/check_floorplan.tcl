@@ -12,16 +12,7 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 puts "Check: [file tail $::env(CHECK_DEF)]"
 
-set failures 0
-proc verdict {name ok detail} {
-  global failures
-  if {$ok} {
-    puts [format "  pass  %-14s %s" $name $detail]
-  } else {
-    puts [format "  FAIL  %-14s %s" $name $detail]
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 proc microns {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
@@ -295,23 +286,7 @@ if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
 }
 
 # Scan chains from scan_in to scan_out
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-proc signal_inputs {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
-  return $inputs
-}
+source [file join [file dirname [info script]] .. flow odb_procs.tcl]
 proc passes_through {inst} {
   expr {[llength [signal_inputs $inst]] == 1 && ![string match SDFH* [[$inst getMaster] getName]]}
 }

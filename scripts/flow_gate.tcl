@@ -6,16 +6,7 @@ load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 puts "Gate: [$block getName], [llength [$block getInsts]] instances"
 
-set failures 0
-proc verdict {name ok detail} {
-  global failures
-  if {$ok} {
-    puts [format "  pass  %-12s %s" $name $detail]
-  } else {
-    puts [format "  FAIL  %-12s %s" $name $detail]
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 # Read the open items
 set pending {}
