@@ -56,6 +56,7 @@ export HOLD_SLACK_MARGIN ?= 5
 export SETUP_SLACK_MARGIN ?= 10
 
 # Routing and final report
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
