@@ -691,8 +691,10 @@ Pins
      - Any
 
 The ingress and destination pins lie within the central band, next to the
-registers that serve them, so every core port register sits under one branch
-of the clock tree. The east edge is the densest. Its 529 pins in the 127.8 um
+registers that serve them, so nearly every core port register hangs on the
+central tap of the clock tree. The few ingress registers that the placer puts
+at the foot of lane 0's column hang on that column's branch, which the tap
+balance brings to the same mean arrival. The east edge is the densest. Its 529 pins in the 127.8 um
 of the central band are 0.24 um apart, five M4 tracks, and M6 can take some of
 them if the band shrinks. The north edge has no pins.
 
@@ -706,6 +708,11 @@ between its lane and the central band: the message link (73), the event link
 the status select and read data (35). At the lane pitch of 36.3 um the
 vertical layers M5 and M7 offer about 1,320 tracks, so these signals use under
 a fifth of them before the power straps take their share.
+
+Global routing reserves a quarter of each layer for the detailed router, but
+only 5% of M6, whose power straps already take their share of its tracks as
+blockages. With the full reserve, the gcells at the edges of the queue
+memories ended one track over capacity on M6.
 
 
 Power grid and bumps

@@ -4,10 +4,10 @@ Runs
 Each row is one run that decided something. Slack is at the slow corner
 (setup) and over both corners (hold), from the router's extraction unless the
 stage says sign-off. Overflow counts global-route tracks over the adjusted
-capacity. In every layout run global routing ended with some edges one
-track over the adjusted capacity but none short of physical tracks, and
-detailed routing left no violation. Area is the standard-cell area without
-fill.
+capacity. Up to ``trunk-7`` global routing ended with some edges one track
+over the adjusted capacity but none short of physical tracks. From
+``route-5`` on it ends with none. Detailed routing left no violation in any
+run. Area is the standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +94,78 @@ fill.
      - 16 edges
      - 0
      - 15,753
+   * - trunk-1
+     - before 4f8bf57
+     - GDS
+     - -96.2
+     - -16,619
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - trunk-2
+     - before 4f8bf57
+     - GDS
+     - +10.8
+     - 0
+     - +7.2
+     - 21 edges
+     - 0
+     - 16,370
+   * - trunk-3
+     - before 4f8bf57
+     - clock tree
+     - -339.5 (tree)
+     - not recorded
+     - +0.8 (tree)
+     - none
+     - none
+     - not recorded
+   * - trunk-4
+     - before 4f8bf57
+     - clock tree
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - not recorded
+   * - trunk-5
+     - before 4f8bf57
+     - GDS
+     - +7.5
+     - 0
+     - +7.2
+     - 17 edges
+     - 0
+     - 16,427
+   * - trunk-6
+     - before 4f8bf57
+     - GDS
+     - +6.3
+     - 0
+     - +6.8
+     - 8 edges
+     - 0
+     - 16,425
+   * - trunk-7
+     - before 4f8bf57
+     - GDS
+     - +15.7
+     - 0
+     - +7.8
+     - 22 edges
+     - 0
+     - 16,439
+   * - route-5
+     - before fe679e6
+     - GDS
+     - +10.8
+     - 0
+     - +6.6
+     - none
+     - 0
+     - 16,461
 
 The records give the cause and fix of each step.
 
@@ -111,4 +183,8 @@ route-4       ``runs/signoff-1.rst``: M7 over the macros and the centred
               bumps, judged by the drop checks alone
 signoff-2     ``runs/signoff-2.rst``: the release run from a fresh clone,
               SIGNOFF PASS and the own checks
+trunk-1 to 7  ``runs/clock-trunk.rst``: the hand-built core clock trunk,
+              gated trees first, tap balance and sizing
+route-5       ``runs/global-route.rst``: less of M6 reserved, global routing
+              with no overflow
 ============  ================================================================
