@@ -36,8 +36,22 @@ Clocks and resets
 =================
 
 ``core_clk`` runs at 1.4 GHz and ``fabric_clk`` at up to 400 MHz, with no
-phase relation between them. Both enter at the south edge. In scan shift the
-tester drives both at 100 MHz with ``scan_en`` high.
+phase relation between them. Both enter at the south edge, ``core_clk`` under
+the south column of lane 6. In scan shift the tester drives both at 100 MHz
+with ``scan_en`` high.
+
+The block's own clock trees delay each clock from its pin to the registers.
+Balance the chip's clock tree to the mean arrival at the port registers, which
+the hand-off timing views include. The figures below are the mean arrivals
+at the ingress and host port registers in the release run ``signoff-3``, from
+``make clock-latency``.
+
+==============  ===========  ===========  ===========
+Clock           SS           TT           FF
+==============  ===========  ===========  ===========
+``core_clk``    524 ps       384 ps       305 ps
+``fabric_clk``  215 ps       164 ps       137 ps
+==============  ===========  ===========  ===========
 
 Each reset is active low, asynchronous at the port and synchronized inside the
 block. Hold each reset low for at least 32 ``core_clk`` cycles and 8

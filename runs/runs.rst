@@ -166,6 +166,15 @@ run. Area is the standard-cell area without fill.
      - none
      - 0
      - 16,461
+   * - signoff-3
+     - fe679e6
+     - GDS, sign-off PASS
+     - +7.7
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 15,995
 
 The records give the cause and fix of each step.
 
@@ -187,4 +196,6 @@ trunk-1 to 7  ``runs/clock-trunk.rst``: the hand-built core clock trunk,
               gated trees first, tap balance and sizing
 route-5       ``runs/global-route.rst``: less of M6 reserved, global routing
               with no overflow
+signoff-3     ``runs/signoff-3.rst``: the release run with the clock trunk,
+              SIGNOFF PASS and the own checks
 ============  ================================================================
