@@ -24,7 +24,7 @@ proc tap_pins {net} {
       if {[$master getType] eq "BLOCK"} {
         continue
       }
-      if {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+      if {[is_register [$iterm getInst]]} {
         lappend pins [get_pins [$iterm getName]]
         continue
       }

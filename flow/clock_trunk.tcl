@@ -10,43 +10,21 @@ set trunk_step [expr {60 * $dbu}]
 
 source [file join [file dirname [info script]] odb_procs.tcl]
 
-# Find the bands and lane columns from the node memories
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+# Find the bands and lane columns from the node memories. Sinks up to a
+# column's own memory's east edge join its branch, and those east of a
+# band's last memory join that band's last column.
 set south_top [$core yMin]
 set north_bottom [$core yMax]
-set columns {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} {
-    continue
-  }
-  regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
-  set box [$inst getBBox]
-  if {[$box yMin] > $middle} {
-    set band north
-    set north_bottom [expr {min($north_bottom, [$box yMin])}]
-  } else {
-    set band south
-    set south_top [expr {max($south_top, [$box yMax])}]
-  }
-  lappend columns [list $lane $band [$box xMin] [$box xMax]]
-}
-set columns [lsort -integer -index 2 $columns]
-
-# Bound each lane column by the memory to its west and its own memory. Sinks
-# up to its own memory's east edge join its branch, and those east of a
-# band's last memory join that band's last column.
 set column_bounds {}
 set last_lane {}
-foreach band {north south} {
-  set west [$core xMin]
-  foreach column $columns {
-    lassign $column lane column_band x0 x1
-    if {$column_band ne $band} {
-      continue
-    }
-    dict set column_bounds $lane [list $band $west $x0 $x1]
-    dict set last_lane $band $lane
-    set west $x1
+foreach column [lane_columns] {
+  lassign $column lane band west x0 x1 y0 y1
+  dict set column_bounds $lane [list $band $west $x0 $x1]
+  dict set last_lane $band $lane
+  if {$band eq "south"} {
+    set south_top [expr {max($south_top, $y1)}]
+  } else {
+    set north_bottom [expr {min($north_bottom, $y0)}]
   }
 }
 
@@ -77,6 +55,7 @@ set run [expr {abs($hub_x - $pin_x)}]
 set length [expr {$rise + $run}]
 set segments [expr {int(ceil(double($length) / $trunk_step))}]
 set input $clock_net
+set trunk_cells {}
 set trunk_nets {}
 for {set index 0} {$index < $segments} {incr index} {
   set along [expr {$length * $index / $segments}]
@@ -89,6 +68,7 @@ for {set index 0} {$index < $segments} {incr index} {
   }
   set inst [add_buffer $trunk_cell clock_trunk_$index $x $y $input]
   set input [driven_net $inst]
+  lappend trunk_cells $inst
   lappend trunk_nets $input
 }
 set hub [add_buffer $trunk_cell clock_hub $hub_x $hub_y $input]
@@ -144,11 +124,8 @@ dict for {tap count} $counts {
 
 # Keep the trunk and branches as placed, with wide spaced wires
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach inst [concat [$block findInst clock_hub] $central [dict values $headers]] {
+foreach inst [concat $trunk_cells $hub $central [dict values $headers]] {
   $inst setDoNotTouch 1
-}
-for {set index 0} {$index < $segments} {incr index} {
-  [$block findInst clock_trunk_$index] setDoNotTouch 1
 }
 foreach net $trunk_nets {
   $net setSigType CLOCK

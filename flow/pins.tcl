@@ -4,19 +4,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+source [file join [file dirname [info script]] odb_procs.tcl]
+
 # Find the central band between the node-memory bands
-set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set columns [lane_columns]
 set band_y0 [$die yMin]
 set band_y1 [$die yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMin] > $middle} {
-    set band_y1 [expr {min($band_y1, [$box yMin])}]
+foreach column $columns {
+  lassign $column lane column_band west x0 x1 y0 y1
+  if {$column_band eq "north"} {
+    set band_y1 [expr {min($band_y1, $y0)}]
   } else {
-    set band_y0 [expr {max($band_y0, [$box yMax])}]
+    set band_y0 [expr {max($band_y0, $y1)}]
   }
 }
 set band [format "%.3f-%.3f" [expr {double($band_y0) / $dbu}] [expr {double($band_y1) / $dbu}]]
@@ -48,22 +47,14 @@ set_io_pin_constraint -region right:$band -pin_names $east
 
 # Put the core clock under the south lane column nearest the middle, where
 # the clock trunk climbs to the central band
-set core [$block getCoreArea]
 set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set memories {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_2048x39" && [[$inst getBBox] yMin] < $middle} {
-    lappend memories [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
-  }
-}
-set west [$core xMin]
 set trunk_x 0
-foreach memory [lsort -integer -index 0 $memories] {
-  set column_x [expr {($west + [lindex $memory 0]) / 2}]
-  if {abs($column_x - $die_middle) < abs($trunk_x - $die_middle)} {
+foreach column $columns {
+  lassign $column lane column_band west x0
+  set column_x [expr {($west + $x0) / 2}]
+  if {$column_band eq "south" && abs($column_x - $die_middle) < abs($trunk_x - $die_middle)} {
     set trunk_x $column_x
   }
-  set west [lindex $memory 1]
 }
 place_pin -pin_name core_clk -layer M5 -location [list [expr {double($trunk_x) / $dbu}] 0] -force_to_die_boundary
 puts [format "Pins: core_clk at x %.3f um" [expr {double($trunk_x) / $dbu}]]

@@ -23,10 +23,7 @@ foreach clock {core_clk fabric_clk} {
   }
 }
 
-proc is_register {inst} {
-  set master [$inst getMaster]
-  expr {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}
-}
+source [file join [file dirname [info script]] .. flow odb_procs.tcl]
 
 proc plain_name {name} {
   string map {\\ ""} $name
