@@ -7,7 +7,8 @@ built the layout with the hand-built clock trunk and the M6 routing reserve
 to GDS, ran the whole sign-off in both modes at the SS, TT and FF corners,
 and then the project's own checks and equivalence of the routed netlist. The
 whole run took 55 minutes, with sign-off on four cores, and it wrote
-``runs/signoff.csv``.
+``runs/signoff.csv``. Commit 0d690e9, which only moved shared geometry and
+helper procs of the layout scripts, rebuilds the same layout DEF for DEF.
 
 The verdict::
 
