@@ -78,3 +78,8 @@ min = 0.99
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# outline at RTL freeze, 60% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 79430
