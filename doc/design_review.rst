@@ -234,3 +234,98 @@ Later changes
 Any later change to the architecture gets the same review before it is built,
 by reviewers who had no part in it, and its findings are added to these
 tables.
+
+Halted-series ECO
+-----------------
+
+The ECO revision's plan was reviewed against the requirements in the same way
+before its RTL patch was written. The fixes below are in the specification's
+section on the ECO revision and in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 32 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The host sets bit 0 of a node that six queued messages will walk. The
+       RTL drops the leg only for reads after the write lands, while the
+       model expands each message at acceptance, expects six events and
+       reports a node that changes its walk while in use. Lifting a halt
+       fails the other way.
+     - serious
+     - A node write that changes only bit 0 is allowed on a node in use and
+       applies to reads after it reaches the core. A message dispatched
+       before then may emit or drop the leg, and the model holds such a leg
+       as optional. Every message accepted after a host read that follows
+       the write walks the node with its new bit.
+     - ``test=halt_traffic``, which sets and lifts bit 0 on nodes of lists in
+       traffic, with the events checked against the model's optional legs
+   * - E2
+     - With one leg in 24 halted, events per lane cycle fall to about 0.95
+       for a correct ECO. With none halted, an ECO that loses a walk cycle
+       per dropped leg also passes. The latency of a message with leading
+       dropped legs was not stated.
+     - serious
+     - The sustained workload with no bit set keeps the locked figures. A
+       second workload with about one leg in four halted reports legs walked
+       (events plus dropped legs) per lane cycle, with a goal of at least
+       0.99. The latency is 11 + k cycles for k leading dropped legs, and a
+       fully halted message has no first event.
+     - ``test=workload`` (locked figures), ``test=halted_rate`` (legs
+       walked per lane cycle), ``test=halt_lists`` (latency with 0 to 3
+       leading dropped legs)
+   * - E3
+     - If only a core reset clears the sticky flag, a stale halt bit left on
+       a node after the halt is lifted can't be seen, and a second halt can't
+       be confirmed.
+     - serious
+     - ``LANE_FLAGS.HALTED`` is write-one-to-clear. A leg dropped in the cycle
+       of the clear wins. Clear-on-read was not taken because no register
+       clears on read and a repeated read must be harmless.
+     - ``test=halt_flags``: set, read, clear and set again, a clear swept
+       across the last dropped leg of a walk and one made during a run of
+       dropped legs, and both resets
+   * - E4
+     - The scan flops give only QN and each chain's end inverter follows its
+       length's parity, so one inserted flop inverts its chain. The new flop
+       is reset, so it can't share a gate with unreset storage, and a leaf
+       behind a gate that is closed when the leg is dropped never clocks the
+       set.
+     - serious
+     - Added flops are stitched in pairs, and a flop without a partner gets
+       an inverter after its QN. The lane's flops join the ungated leaf that
+       clocks its ``node_valid`` flop, and the host flops the ungated leaf of
+       ``write_ctrl``.
+     - Scan shift simulation and the chain check on the ECO netlist, with
+       the equivalence of that netlist to the patched RTL. Both run on the
+       ECO layout, which is built separately
+   * - E5
+     - Software can't tell the revisions apart, since ``LANE_FLAGS`` reads 0
+       on both until a halted leg is walked.
+     - minor
+     - ``CONFIG.HALTED_SERIES`` (bit 8) reads 1 in the ECO revision and 0 in
+       the base revision.
+     - Every bench run of either revision reads ``CONFIG`` and checks the bit
+   * - E6
+     - The base model compares bit 0 when a node in use is rewritten, though
+       the base revision ignores the bit, so a base run that rewrites only
+       bit 0 on a live node fails.
+     - minor
+     - The model ignores bit 0 of a node in use unless it models the ECO
+       revision.
+     - ``test=walk_pause`` of the base bench, which rewrites only bit 0 of
+       nodes in use
+   * - E7
+     - Free sites beside each lane's node stage and the status read path are
+       promised, but no script reserves them.
+     - minor
+     - The specification names the places and the cells that need room. The
+       free sites are measured there on the routed base database before the
+       ECO relies on them.
+     - The ECO layout's placement report and its count of added and moved
+       cells

@@ -724,3 +724,115 @@ The bench run ``+test=random_dest`` at commit d6f9b6e measured 4.294 events
 per cycle with eight lanes and destinations drawn at random, about 0.54 of
 the full rate of 8. Plan on this rate, not on one event per lane per cycle,
 for traffic whose legs are not spread across destinations.
+
+
+Halted-series ECO revision
+==========================
+
+The ECO revision behaves as the base revision except as given here. Read
+``CONFIG.HALTED_SERIES`` to tell the revisions apart.
+
+Halted legs
+-----------
+
+Bit 0 of the node word marks a halted series. The walk reads such a node as
+any other, follows its next pointer and counts it against the list length, but
+sends no event for it. The other legs of the message are sent as usual, in
+walk order. A message whose legs are all halted sends no event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Counter
+     - In the ECO revision
+   * - ``DISPATCHED[lane]``
+     - Unchanged
+   * - ``RETIRED[lane]``
+     - Unchanged. A message whose legs are all halted retires when its last
+       node read issues
+   * - ``EVENTS[lane]``
+     - Counts the events sent, so a halted leg is not counted
+   * - ``EMPTY[lane]``
+     - Unchanged. It counts lists of length 0 only
+
+On an idle block, a message whose first k legs are halted launches its first
+event 11 + k cycles after it is accepted. The lane walks one node per cycle
+whether a leg is halted or not. The events per lane per cycle at the ports
+therefore fall with the share of halted legs, while events plus halted legs
+per lane per cycle stay at the full rate.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 7 12 33
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x13014
+     - CONFIG
+     - R
+     - ``LANES``
+     - Bits 3:0, the lane count. Bit 8 HALTED_SERIES, 1 in the ECO revision
+       and 0 in the base revision
+   * - 0x13110 + lane x 0x20
+     - LANE_FLAGS[lane]
+     - RW1C
+     - 0
+     - Bit 0 HALTED. Writing 1 to bit 0 clears it, writing 0 leaves it.
+       Bits 31:1 read 0 and ignore writes
+
+``HALTED`` is set by the edge at which the lane drops a halted leg and stays
+set until it is cleared by a write of 1 or by a core reset. A fabric reset
+leaves it as it is. A write of ``LANE_FLAGS`` is answered OKAY in the ECO
+revision and ERROR in the base revision. The other ERROR rules are unchanged.
+
+A clear is a posted write. It takes effect once it has crossed the bridge,
+and a read that follows it on the bus returns the value after the clear. A read of ``LANE_FLAGS`` returns
+the flag of one cycle between its address phase and its response, so a leg
+dropped in that time may or may not be seen. A leg dropped before the read's
+address phase is seen.
+
+Changing a halt in traffic
+--------------------------
+
+You may rewrite bit 0 of a node while messages that walk it are in flight, to
+halt a series or to lift a halt. Keep the other 38 bits of the word as they
+are (write ``NODE_HI`` first if it holds another value). Such a write applies
+to every node read after it reaches the core. For a message accepted before
+the write, the leg may be sent or not, and either outcome is correct. Every
+message accepted after a host read that follows the write walks the node with
+its new bit 0. Rewriting other fields of a node in use still follows
+Rewriting a list.
+
+To check that no stale halt is left, lift the halts, write 1 to
+``LANE_FLAGS[lane]``, read ``DISPATCHED[lane]``, wait until ``RETIRED[lane]``
+has passed that value as in Rewriting a list, and let traffic walk the lists.
+``HALTED`` then reads 0 unless a walked node still has bit 0 set.
+
+Requests that meet in the ECO revision
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - A halted leg dropped in the cycle in which a clear of ``LANE_FLAGS``
+       takes effect
+     - The flag stays set
+   * - Status read of ``LANE_FLAGS`` and a dropped leg
+     - The read returns 0 or 1. The order is free
+   * - Node write that changes only bit 0, and messages in flight that walk
+       the node
+     - As given in Changing a halt in traffic
+   * - Clear of ``LANE_FLAGS`` in flight at a core reset
+     - Carried out after the reset, on a flag that the reset has cleared
+   * - Clear of ``LANE_FLAGS`` cut by a fabric reset
+     - Carried out once or not at all, as for any posted write. Repeat it

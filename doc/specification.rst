@@ -819,7 +819,183 @@ bit in ``LANE_FLAGS``. The base revision provides for it as follows.
 The ECO needs about six cells per lane (the gate, the sticky flop and its set
 logic, and the status bit) and a few in the status path, about 60 in all, well
 within the 300 cells that the specification allows. The new flops join
-existing clock leaves and scan chains.
+existing clock leaves and scan chains. The revision itself is specified in
+the next section.
+
+
+Halted-series ECO revision
+==========================
+
+Both revisions ship. The ECO revision is the base revision with the
+halted-series function added by a script on the routed base database, and it
+is proved equivalent to the base RTL with the ECO's RTL patch applied. Software
+tells the revisions apart by ``CONFIG.HALTED_SERIES``, which reads 1 in the ECO
+revision and 0 in the base revision. The margilan-sxe Interface Specification
+gives the register and port behaviour of both.
+
+Dropped legs
+------------
+
+In the ECO revision, bit 0 of the node word marks a halted series. When the
+walk reads a node whose bit 0 is set, the leg is dropped. The node stage's
+valid bit stays low for that read, so the leg makes no event, no crossbar
+request and no count in ``EVENTS``. The walk does not change. It still reads
+the node, follows its next pointer and counts the node against the list
+length, at one node per cycle. The crossbar FIFO entry that the read reserved
+is released in the next cycle, because the in-flight count is the sum of the
+stage valid bits, so a dropped leg costs the walk no cycle.
+
+The counters keep their meaning. A message retires when its last node read
+issues, whether or not that leg or any other is dropped, so a message whose
+legs are all dropped is counted in ``RETIRED`` and not in ``EMPTY``, which
+counts lists of length 0 only. The event carries no last-leg flag, so a
+dropped last leg needs nothing else.
+
+Latency and figures
+-------------------
+
+A message whose first k legs are dropped launches its first event 11 + k
+cycles after it is accepted on an idle block. A message whose legs are all
+dropped has no first event and no latency. The limit of 14 cycles is measured
+as in the base revision, on the sustained workload with no bit set.
+
+The sustained workload with no bit set must give the same figures as in the
+base revision. A second workload, in which about one leg in four is halted and
+no list starts or ends on a halted leg, measures the walk rate. Dropped legs
+leave no event, so its events per lane cycle fall with the halted share and
+have no goal. A walk that lost a cycle for each dropped leg would still pass
+the first workload, and the second one shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 48 16
+
+   * - Figure line
+     - Definition
+     - Goal
+   * - ``FIGURE events_per_lane_cycle X``
+     - As in the base revision, on the sustained workload with no bit set
+     - at least 0.99
+   * - ``FIGURE latency_cycles N``
+     - As in the base revision, on the same workload
+     - at most 14
+   * - ``FIGURE legs_walked_per_lane_cycle X``
+     - Events plus dropped legs, divided by ``LANES`` times the cycles from the
+       first to the last event, on the halted-leg workload
+     - at least 0.99
+
+Halting and lifting in traffic
+------------------------------
+
+The host may rewrite bit 0 of a node that messages in flight will walk. A node
+write that changes only bit 0 is allowed on a node in use. It applies to the
+node reads that follow the write's arrival in the core. A message dispatched
+before then may emit or drop that leg, and either outcome is correct. Every
+message accepted after a host read that follows the write walks the node with
+its new bit 0. A write that changes other fields of a node in use follows the
+list rewrite rule of the interface specification, as in the base revision.
+
+Sticky flag
+-----------
+
+``LANE_FLAGS.HALTED`` is set by the clock edge at which the lane drops a leg,
+the edge that would have registered the leg in the node stage. It stays set
+until you write 1 to it (write-one-to-clear) or the core domain resets. If a
+leg is dropped in the cycle in which a clear takes effect, the flag stays set.
+A fabric reset leaves the flag as it is. Because the clear needs no core
+reset, you can confirm one halt after another without stopping traffic.
+
+To confirm that a halt has been lifted everywhere, clear bit 0 of the halted
+nodes, clear the flag, read ``DISPATCHED[lane]``, wait until ``RETIRED[lane]``
+has passed that value as in the list rewrite rule, and then send traffic over
+the lists. The flag then reads 0 unless a node that the traffic walked still
+has bit 0 set.
+
+Logic added
+-----------
+
+The ECO adds the registers below and a few gates. Every added flop is in the
+core domain and is cleared by a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Module
+     - Register
+     - Next value
+   * - ``sxe_lane``
+     - ``halted``
+     - ``halt_drop | (halted & ~halted_clear)``, 0 in reset, where
+       ``halt_drop = read_valid & read_word[0]``
+   * - ``sxe_lane``
+     - ``halted_clear``
+     - ``halt_clear`` of its lane, the clear strobe registered at the lane, 0
+       in reset
+   * - ``sxe_host_regs``
+     - ``write_flags``
+     - Loaded with the other staged write targets, 1 for a write of
+       ``LANE_FLAGS``, 0 in reset
+   * - ``sxe_host_regs``
+     - ``halt_clear[lane]``
+     - ``(state == S_STROBE) & write_flags & (write_lane == lane) &
+       write_data[0]``, 0 in reset
+
+The existing logic changes in these places.
+
+* In ``sxe_lane`` the node stage's valid bit takes ``read_valid &
+  ~read_word[0]`` instead of ``read_valid``. ``read_word[0]`` is the node
+  memory's ``rd_out[0]``.
+* In ``sxe_lane`` the status word for ``LANE_FLAGS`` carries ``halted`` in
+  bit 0.
+* In ``sxe_host_regs`` a ``LANE_FLAGS`` write takes its lane from address bits
+  5:3, and ``CONFIG`` reads bit 8 as 1.
+* In ``sxe_host_ahb`` a write of ``LANE_FLAGS`` is answered OKAY.
+
+Clock leaves and scan
+---------------------
+
+None of the added flops has a load enable, apart from ``write_flags``, which
+gets its load condition as a mux on its D input, as ``write_ctrl`` has. Each
+added flop therefore joins an ungated leaf of the core clock.
+
+* ``halted`` and ``halted_clear`` of a lane join the ungated leaf of that lane
+  column's tap that clocks the lane's ``node_valid`` flop. That leaf has no
+  gate, so it is clocked in every cycle in which a leg can be dropped and in
+  every cycle of a core reset.
+* ``write_flags`` and ``halt_clear`` join the ungated leaf of the central tap
+  that clocks ``write_ctrl`` and ``node_we``.
+
+No added flop joins a gate that serves unreset storage. The added flops are
+swapped to scan flops and stitched into core chains 0 to 14 like the others.
+The scan flop gives only QN, so each flop inverts the chain, and each chain's
+end inverter follows its length's parity. To keep each chain's parity, the
+added flops are stitched in pairs, the two of a pair next to each other in one
+chain, and a flop left without a partner gets an inverter between its QN and
+the next scan input. The two flops of a lane form a natural pair.
+
+Room in the layout
+------------------
+
+The ECO's cells go in these places of the routed base database, which must
+have free sites for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Place
+     - Cells, per lane or in all
+   * - Beside each lane's ``node_valid`` flop, near ``rd_out[0]``
+     - Two flops and about four gates for the valid gate and the flag's set
+       and clear, per lane
+   * - Beside each lane's ``stat_rdata[0]`` flop
+     - One or two gates for the flag's bit in the status word, per lane
+   * - Central band, at ``sxe_host_regs``
+     - Nine flops and about twenty gates for the clear strobes, the lane
+       decode and ``CONFIG`` bit 8
+   * - Central band, at ``sxe_host_ahb``
+     - About three gates for the write decode of ``LANE_FLAGS``
 
 
 Port timing and sign-off
