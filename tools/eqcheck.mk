@@ -7,6 +7,7 @@ EQCHECK_SYNTHESIS ?= gatesyn
 EQCHECK_NETLIST ?= build/synth/margilan_sxe.synth.v
 EQCHECK_HINTS ?= build/synth/stages
 EQCHECK_LANES ?= $(or $(LANES),8)
+EQCHECK_SOURCES ?=
 EQCHECK_DIR ?= build/checks/eqcheck
 EQCHECK_NAME ?= $(basename $(notdir $(EQCHECK_NETLIST)))
 EQCHECK_THREADS ?= 2
@@ -31,7 +32,7 @@ eqcheck:
 	echo "eqcheck: $(EQCHECK_NETLIST) against the RTL in $$work"; \
 	\
 	echo "eqcheck: writing the reference"; \
-	if ! $(EQCHECK_SYNTHESIS) tools/eqcheck_reference.tcl $$work/inputs $(EQCHECK_LANES) > $$work/reference.log 2>&1; then \
+	if ! $(EQCHECK_SYNTHESIS) tools/eqcheck_reference.tcl $$work/inputs $(EQCHECK_LANES) $(EQCHECK_SOURCES) > $$work/reference.log 2>&1; then \
 	    tail -n 20 $$work/reference.log; \
 	    echo "eqcheck: FAIL, no reference"; \
 	    exit 1; \

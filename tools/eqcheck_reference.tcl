@@ -1,7 +1,8 @@
 # Equivalence reference
 
-# usage: gatesyn tools/eqcheck_reference.tcl OUT LANES
+# usage: gatesyn tools/eqcheck_reference.tcl OUT LANES [SOURCES..]
 lassign $argv out lanes
+set sources [lrange $argv 2 end]
 file mkdir $out
 puts "eqcheck: reference of margilan_sxe with LANES=$lanes into $out"
 
@@ -16,9 +17,11 @@ read_liberty [list \
     $platform/lib/NLDM/fakeregfile_64x64.lib]
 
 # design
-set sources [list rtl/sxe_pkg.sv]
-foreach file [lsort [glob rtl/*.sv]] {
-    if {$file ni $sources} { lappend sources $file }
+if {![llength $sources]} {
+    set sources [list rtl/sxe_pkg.sv]
+    foreach file [lsort [glob rtl/*.sv]] {
+        if {$file ni $sources} { lappend sources $file }
+    }
 }
 read_rtl -top margilan_sxe -parameter LANES=$lanes {*}$sources
 link_design

@@ -11,10 +11,10 @@ TOOL_VERSIONS := $(shell $(SYNTHESIS) --version; $(LAYOUT_EXE) --version; $(SIMU
 -include tools/sim_checks.mk tools/eqcheck.mk
 
 # synthesis
-# $(1) output folder, $(2) lane count
+# $(1) output folder, $(2) lane count, $(3) sources, rtl/ when empty
 define run_synthesis
 mkdir -p $(1)
-$(SYNTHESIS) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) 2>&1 | tee $(1)/synthesis.log
+$(SYNTHESIS) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synthesis.log
 endef
 
 # lint
@@ -32,8 +32,8 @@ $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 $(4) 2>&1 | tee $(3)
 endef
 
 # equivalence of a netlist to the RTL
-# $(1) netlist
+# $(1) netlist, and for another RTL than rtl/, $(2) synthesis stages, $(3) RTL sources, $(4) work folder
 EQUIVALENCE_FILES := tools/eqcheck.mk tools/eqcheck_job.yaml tools/eqcheck_reference.tcl
 define run_equivalence
-$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(1)
+$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(1) $(if $(2),EQCHECK_HINTS=$(2) EQCHECK_SOURCES="$(strip $(3))" EQCHECK_DIR=$(4))
 endef
