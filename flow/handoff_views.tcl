@@ -29,7 +29,7 @@ proc edge_side {x y box} {
 
 if {$view eq "abstract"} {
     puts "handoff: reading the routed block"
-    read_db $source/6_final.odb
+    read_db $source.odb
 
     puts "handoff: writing the abstract"
     write_abstract_lef -bloat_occupied_layers $out/$block.lef
@@ -48,7 +48,7 @@ if {$view eq "abstract"} {
 
     # Write the netlist with its ports in that order
     puts "handoff: writing the netlist in RTL port order"
-    set netlist [read_text $source/6_final.v]
+    set netlist [read_text $source.v]
     set head [regexp -indices -inline "module $block \\(\[^;\]*\\);\n" $netlist]
     lassign [lindex $head 0] head_start head_end
     set position [expr {$head_end + 1}]
@@ -75,7 +75,7 @@ if {$view eq "check"} {
 
     # Read the pins of the DEF
     puts "handoff: reading the DEF pins"
-    set def [read_text $source/6_final.def]
+    set def [read_text $source.def]
     regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $def -> x0 y0 x1 y1
     set die [list $x0 $y0 $x1 $y1]
     set start [string first "\nPINS " $def]
@@ -214,8 +214,8 @@ foreach library $::env(HANDOFF_LIBS) {
 
 # Read the routed block and its parasitics
 puts "handoff: reading the routed block"
-read_db $source/6_final.odb
-read_spef $source/6_final.spef
+read_db $source.odb
+read_spef $source.spef
 
 # Apply the view constraints behind the built tree
 set ::clock_tree_built 1
