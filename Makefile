@@ -157,6 +157,100 @@ signoff: layout
 	$(call run_equivalence,$(FINAL_NETLIST)) || status=1; \
 	test $$status = 0
 
+# ECO revision
+# The halted-series revision is the frozen RTL, model and bench with the patches of eco/ applied to a copy in
+# build/eco/src. That copy's design file points into it, so the ECO's sign-off configuration and the targets
+# below judge the revision while the base keeps its own sources. To change a patch, edit the copy and run
+# make eco-patches, which rewrites the patches from it.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_BASE := $(ECO_DIR)/base
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RUNS := eco/bench_runs.txt
+ECO_COPIED := design.json $(sort $(shell find rtl model tb -type f))
+ECO_SOURCE_STAMP := $(call stamp,eco-source,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_RUNS) scripts/eco_design.py,$(ECO_SRC))
+
+# The copy's RTL is listed when a recipe runs, after the copy is made.
+ECO_RTL_FILES = $(ECO_SRC)/rtl/sxe_pkg.sv $(filter-out %/sxe_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+.PHONY: eco-source eco-patches eco-sim eco-synth eco-equiv
+
+eco-source: $(ECO_SOURCE_STAMP)
+
+$(ECO_SOURCE_STAMP):
+	@test -n "$(ECO_PATCHES)" || { echo "eco-source: FAIL, no patches in eco/"; exit 1; }
+	rm -f $(STAMPS)/eco-source-*
+	rm -rf $(ECO_SRC) $(ECO_BASE)
+	mkdir -p $(ECO_SRC) $(ECO_BASE)
+	cp -r rtl model tb design.json $(ECO_SRC)/
+	cp -r rtl model tb design.json $(ECO_BASE)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco-source: applying $$patch"; \
+	    if ! patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch; then \
+	        echo "eco-source: FAIL, $$patch does not apply to this checkout"; \
+	        exit 1; \
+	    fi; \
+	done
+	python3 scripts/eco_design.py $(ECO_SRC) $(ECO_RUNS)
+	$(call close_stamp,eco-source)
+
+# rewrite the patches from the edited copy
+eco-patches:
+	@test -d $(ECO_BASE) -a -d $(ECO_SRC) || { echo "eco-patches: run make eco-source first"; exit 1; }
+	scripts/eco_patches.sh $(ECO_BASE) $(ECO_SRC) eco
+
+# ECO bench
+# Each run takes one line of eco/bench_runs.txt, or an entry of ECO_SIM_RUNS when that is given.
+ECO_SIM_DIR := $(ECO_DIR)/sim
+ECO_SIM_RUNS ?=
+ECO_SIM_STAMP := $(call stamp,eco-sim,,$(ECO_SOURCE_STAMP) $(ECO_SIM_RUNS) $(TOOL_VERSIONS))
+
+eco-sim: $(ECO_SIM_STAMP)
+
+$(ECO_SIM_STAMP): $(ECO_SOURCE_STAMP)
+	mkdir -p $(ECO_SIM_DIR)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    print("\n".join(["-I" + name for name in design["bench"]["inc"]] + sys.argv[2:] + design["files"] + design["bench"]["files"]))' \
+	    $(ECO_SRC)/design.json $(sort $(wildcard $(ECO_SRC)/rtl/models/*.v)) > $(ECO_SIM_DIR)/files.f
+	@runs="$(ECO_SIM_RUNS)"; \
+	if [ -z "$$runs" ]; then \
+	    runs=$$(python3 -c 'import json, sys; [print(run.replace(" ", ",")) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(ECO_SRC)/design.json); \
+	fi; \
+	failed=0; \
+	for run in $$runs; do \
+	    args=$${run//,/ }; \
+	    name=$$(echo "$${args//+/}" | tr ' =' '_-'); \
+	    echo "eco-sim: $$args"; \
+	    if $(call run_simulation,$(ECO_SIM_DIR)/files.f,sxe_tb,$(ECO_SIM_DIR)/$$name.log,$$args); then status=0; else status=1; fi; \
+	    if [ $$status = 0 ] && grep -q '^BENCH PASS' $(ECO_SIM_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(ECO_SIM_DIR)/$$name.log; then \
+	        echo "eco-sim: $$args PASS"; \
+	    else \
+	        echo "eco-sim: $$args FAIL, see $(ECO_SIM_DIR)/$$name.log"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed = 0
+	$(call close_stamp,eco-sim)
+
+# ECO synthesis, with the stages that the equivalence check needs
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/margilan_sxe.synth.v
+ECO_SYNTH_STAMP := $(call stamp,eco-synth,$(FUNC_SDC) tools/synth.tcl,$(ECO_SOURCE_STAMP) LANES=$(LANES) $(TOOL_VERSIONS))
+
+eco-synth: $(ECO_SYNTH_STAMP)
+
+$(ECO_SYNTH_STAMP): $(ECO_SOURCE_STAMP)
+	$(call run_synthesis,$(ECO_SYNTH_DIR),$(LANES),$(ECO_RTL_FILES))
+	$(call close_stamp,eco-synth)
+
+# equivalence of the ECO netlist to the patched RTL
+ECO_EQUIV_STAMP := $(call stamp,eco-equiv,$(EQUIVALENCE_FILES),$(ECO_SYNTH_STAMP) $(TOOL_VERSIONS))
+
+eco-equiv: $(ECO_EQUIV_STAMP)
+
+$(ECO_EQUIV_STAMP): $(ECO_SYNTH_STAMP)
+	$(call run_equivalence,$(ECO_SYNTH_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_DIR)/checks/eqcheck)
+	$(call close_stamp,eco-equiv)
+
 # continuous integration
 ci:
 	@echo "ci: bench, coverage and mutants"
