@@ -316,7 +316,7 @@ package sxe_model;
         for (int i = 0; i < expected[lane][destination].size(); i++) begin
           if (expected[lane][destination][i].node_index == index) begin
             if (word[38:28] !== node_table[lane][index][38:28] || word[11:9] !== node_table[lane][index][11:9]
-                || word[0] !== node_table[lane][index][0])
+                || (halted_series && word[0] !== node_table[lane][index][0]))
               problem = $sformatf("node %0d of lane %0d changes its walk while in use", index, lane);
             expected[lane][destination][i].add_node_word(word);
           end
@@ -342,7 +342,10 @@ package sxe_model;
         REG_NODE: begin
           word = {node_high, data};
           if (!node_high_written) problem = "node write before NODE_HI was written";
-          if (node_written[target.lane][target.index] && !after_retire && word !== node_table[target.lane][target.index]) begin
+          // The base revision ignores bit 0, so a write that changes only that bit changes no event there.
+          if (node_written[target.lane][target.index] && !after_retire
+              && (halted_series ? word !== node_table[target.lane][target.index]
+                                : word[38:1] !== node_table[target.lane][target.index][38:1])) begin
             if (node_unsettled[target.lane][target.index])
               problem = $sformatf("second unsettled write to node %0d of lane %0d", target.index, target.lane);
             node_before[target.lane][target.index] = node_table[target.lane][target.index];
@@ -473,7 +476,7 @@ package sxe_model;
         item.add_node_word(word);
         if (node_unsettled[lane][pointer]) begin
           if (node_before[lane][pointer][38:28] !== word[38:28] || node_before[lane][pointer][11:9] !== word[11:9]
-              || node_before[lane][pointer][0] !== word[0])
+              || (halted_series && node_before[lane][pointer][0] !== word[0]))
             problem = $sformatf("walk of lane %0d through node %0d whose write changes the walk", lane, pointer);
           item.add_node_word(node_before[lane][pointer]);
         end

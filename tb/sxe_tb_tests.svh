@@ -191,13 +191,17 @@
   endtask
 
   // rewrite nodes in use with their own values
+  // Every second rewrite of the base revision flips the reserved bit, which that revision ignores.
   task automatic rewrite_in_use(int count, int only_lane);
     int lane;
     int position;
+    logic [38:0] word;
     for (int i = 0; i < count; i++) begin
       lane = only_lane >= 0 ? only_lane : i % lanes;
       position = int'(rng.below(chain[lane].size()));
-      write_node(lane, chain[lane][position], model.node_table[lane][chain[lane][position]]);
+      word = model.node_table[lane][chain[lane][position]];
+      if (!halted_series && i % 2 == 1) word[0] = !word[0];
+      write_node(lane, chain[lane][position], word);
     end
   endtask
 
