@@ -61,6 +61,7 @@
       "+test=walk_pause",
       "+test=core_reset",
       "+test=reset_host",
+      "+test=held_write_reset",
       "+test=list_reuse",
       "+test=credit_gaps",
       "+test=registers",

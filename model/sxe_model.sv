@@ -186,6 +186,7 @@ package sxe_model;
     logic [4:0] scale;
     logic [38:0] node_words[$];
     logic [15:0] multipliers[$];
+    bit either;
 
     function logic [63:0] event_word(logic [38:0] node, logic [15:0] multiplier);
       return make_event(node[27:12], scale_price(price, multiplier, scale), node[8:5], tag);
@@ -238,6 +239,8 @@ package sxe_model;
     int unsettled_nodes[$];
     int unsettled_mults[$];
     int unsettled_heads[$];
+    bit node_either[MAX_LANES][NODE_ENTRIES];
+    bit mult_either[MAX_LANES][MULT_ENTRIES];
     logic [6:0] node_high;
     bit node_high_written;
     bit ingress_enable;
@@ -277,12 +280,14 @@ package sxe_model;
           node_unsettled[lane][i] = 0;
           node_table[lane][i] = '0;
           node_before[lane][i] = '0;
+          node_either[lane][i] = 0;
         end
         for (int i = 0; i < MULT_ENTRIES; i++) begin
           mult_written[lane][i] = 0;
           mult_unsettled[lane][i] = 0;
           mult_table[lane][i] = '0;
           mult_before[lane][i] = '0;
+          mult_either[lane][i] = 0;
         end
       end
       accepted_messages = 0;
@@ -355,6 +360,7 @@ package sxe_model;
           end
           node_table[target.lane][target.index] = word;
           node_written[target.lane][target.index] = 1;
+          node_either[target.lane][target.index] = 0;
         end
         REG_HEAD: begin
           if (head_written[target.lane][target.index] && data !== head_table[target.lane][target.index]) begin
@@ -376,6 +382,7 @@ package sxe_model;
           end
           mult_table[target.lane][target.index] = data[15:0];
           mult_written[target.lane][target.index] = 1;
+          mult_either[target.lane][target.index] = 0;
         end
         REG_CTRL: ingress_enable = data[0];
         REG_NODE_HI: begin
@@ -384,6 +391,49 @@ package sxe_model;
         end
         default: problem = $sformatf("model asked to write read-only or unmapped address %05h", address);
       endcase
+    endfunction
+
+    // take a write that a fabric reset cut, after which the entry holds its old or the written value
+    // The first event that reads the entry shows which one, and from then on the model expects that value alone.
+    function void host_write_either(logic [16:0] address, logic [31:0] data);
+      register_t target;
+      target = decode_address(address, lanes);
+      case (target.kind)
+        REG_NODE: begin
+          if (!node_written[target.lane][target.index] || !node_high_written)
+            problem = $sformatf("cut write to node %0d of lane %0d with no old value", target.index, target.lane);
+          node_before[target.lane][target.index] = node_table[target.lane][target.index];
+          node_table[target.lane][target.index] = {node_high, data};
+          node_either[target.lane][target.index] = 1;
+        end
+        REG_MULT: begin
+          if (!mult_written[target.lane][target.index])
+            problem = $sformatf("cut write to multiplier %0d of lane %0d with no old value", target.index, target.lane);
+          mult_before[target.lane][target.index] = mult_table[target.lane][target.index];
+          mult_table[target.lane][target.index] = data[15:0];
+          mult_either[target.lane][target.index] = 1;
+        end
+        default: problem = $sformatf("model asked to hold either value at %05h", address);
+      endcase
+    endfunction
+
+    // fix an entry left open by a cut write to the value that an event has shown
+    local function void learn_either(sxe_expected_event item, logic [63:0] data);
+      foreach (item.node_words[i]) begin
+        foreach (item.multipliers[j]) begin
+          if (item.event_word(item.node_words[i], item.multipliers[j]) === data) begin
+            if (node_either[item.lane][item.node_index]) begin
+              node_table[item.lane][item.node_index] = item.node_words[i];
+              node_either[item.lane][item.node_index] = 0;
+            end
+            if (mult_either[item.lane][item.code]) begin
+              mult_table[item.lane][item.code] = item.multipliers[j];
+              mult_either[item.lane][item.code] = 0;
+            end
+            return;
+          end
+        end
+      end
     endfunction
 
     // settle writes once a later read has completed
@@ -480,8 +530,18 @@ package sxe_model;
             problem = $sformatf("walk of lane %0d through node %0d whose write changes the walk", lane, pointer);
           item.add_node_word(node_before[lane][pointer]);
         end
+        if (node_either[lane][pointer]) begin
+          if (node_before[lane][pointer][38:28] !== word[38:28] || node_before[lane][pointer][11:9] !== word[11:9])
+            problem = $sformatf("cut write to node %0d of lane %0d changes the walk", pointer, lane);
+          item.add_node_word(node_before[lane][pointer]);
+          item.either = 1;
+        end
         item.add_multiplier(mult_table[lane][word[4:1]]);
         if (mult_unsettled[lane][word[4:1]]) item.add_multiplier(mult_before[lane][word[4:1]]);
+        if (mult_either[lane][word[4:1]]) begin
+          item.add_multiplier(mult_before[lane][word[4:1]]);
+          item.either = 1;
+        end
         expected[lane][item.destination].push_back(item);
         events[lane]++;
         predicted_events++;
@@ -495,6 +555,7 @@ package sxe_model;
     function int match(int destination, logic [63:0] data);
       for (int lane = 0; lane < lanes; lane++) begin
         if (expected[lane][destination].size() > 0 && expected[lane][destination][0].accepts(data)) begin
+          if (expected[lane][destination][0].either) learn_either(expected[lane][destination][0], data);
           void'(expected[lane][destination].pop_front());
           matched_events++;
           return lane;

@@ -174,6 +174,7 @@ module sxe_tb;
   `include "sxe_tb_host.svh"
   `include "sxe_tb_setup.svh"
   `include "sxe_tb_tests.svh"
+  `include "sxe_tb_held_write.svh"
 
   // take the message accepted at the last edge
   function automatic void accept_message(logic [127:0] message);
@@ -400,6 +401,7 @@ module sxe_tb;
         "walk_pause": test_walk_pause();
         "core_reset": test_core_reset();
         "reset_host": test_reset_host();
+        "held_write_reset": test_held_write_reset();
         "list_reuse": test_list_reuse();
         "credit_gaps": test_credit_gaps();
         "registers": test_registers();
