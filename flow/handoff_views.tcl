@@ -224,3 +224,12 @@ read_sdc $::env(HANDOFF_SDC)
 # Write the timing view
 puts "handoff: writing the $view timing view"
 write_timing_model -library_name ${block}_$view -cell_name $block $out/${block}_$view.lib
+
+# Count the port paths through the memories
+# The memories have typical timing only, so a port arc through one would be an estimate at every corner.
+set memories [get_cells -filter "ref_name =~ fake*"]
+set into [find_timing_paths -from [all_inputs -no_clocks] -to [get_pins -of_objects $memories] \
+  -path_delay min_max -unconstrained -group_path_count 1]
+set out_of [find_timing_paths -through [get_pins -of_objects $memories -filter "direction == output"] \
+  -to [all_outputs] -path_delay min_max -unconstrained -group_path_count 1]
+puts "handoff: [llength $memories] memories, [llength $into] port paths into them and [llength $out_of] out of them at $view"
