@@ -2,18 +2,57 @@
 margilan-sxe Integration
 ==========================
 
-This note is for you if you place margilan-sxe in the feed-handler chip. It
-covers what the chip must provide at the block's edges and what the hand-off
-views contain. The ports, registers and word formats are specified in the
+This note is for you if you place margilan-sxe in the feed-handler chip. The
+block ships in two revisions, the base revision and the halted-series ECO
+revision, with the same outline, pins, port budgets and power grid, so the
+chip's floorplan takes either one unchanged. The note covers what the chip
+must provide at the block's edges and what the hand-off views of each revision
+contain. The ports, registers and word formats are specified in the
 margilan-sxe Interface Specification, and the internal design in the
 margilan-sxe Specification.
+
+Revisions
+=========
+
+The base revision emits every leg of a list. The ECO revision drops a leg
+whose node word has bit 0 set, and is built by a script on the routed base
+database with the macros, the clock tree and every port left in place.
+Software tells the two apart by ``CONFIG.HALTED_SERIES``. The differences are
+listed below, and the Interface Specification gives their full behaviour in
+its section Halted-series ECO revision.
+
+=============================  ========================  ==========================
+Item                           Base revision             ECO revision
+=============================  ========================  ==========================
+Ports and pin order            As listed below           The same
+Node word bit 0                Stored and ignored        Set: the leg is dropped,
+                                                         and the walk goes on at
+                                                         one node per cycle
+``CONFIG`` bit 8               0                         1 (``HALTED_SERIES``)
+``LANE_FLAGS[lane]`` bit 0     Reads 0, a write gets     ``HALTED``, set by a
+                               ERROR                     dropped leg, cleared by
+                                                         writing 1 or by a core
+                                                         reset
+``EVENTS[lane]``               Counts every leg          Leaves out dropped legs
+Latency to the first event     11 cycles                 11 + k cycles when the
+                                                         first k legs are dropped
+Sign-off                       Passed in the release     Not yet run
+                               run ``signoff-3``
+Hand-off views                 Built                     Not yet built, because
+                                                         the ECO layout does not
+                                                         exist yet
+=============================  ========================  ==========================
+
+With no node bit set, the two revisions send the same events, and both are
+closed to the same clock and port budgets.
 
 Placement in the chip
 =====================
 
 The chip carries four slices, one per feed partition. Each slice is the same
-hard block, ``margilan_sxe``, a tall outline of about 3:1 that sits between the
-feed decoder on its west side and the pricing cluster on its east side.
+hard block, ``margilan_sxe``, 164.16 um wide and 483.84 um tall, which sits
+between the feed decoder on its west side and the pricing cluster on its east
+side.
 
 ============================  ================================================
 Edge                          Ports
@@ -26,11 +65,17 @@ South                         AHB-Lite, ``core_clk``, ``fabric_clk``,
                               ``scan_in[15:0]``, ``scan_out[15:0]``
 ============================  ================================================
 
-The pins of one destination stand together, in bit order, so the pricing
-cluster's bus for destination d can be routed straight across. Signals use M1
-to M7 inside the block. M8 and M9 carry the power mesh, and the chip feeds it
-from bumps over the block. The pin order that the team placed is the one in
-the hand-off LEF and must not be changed by the top-level flow.
+The west and east pins are on M4 and the south pins on M5. The north edge has
+no pins. The pins of one destination stand together on consecutive positions,
+``dst_valid[d]`` and ``dst_credit[d]`` first and then ``dst_data`` from bit
+64d up to bit 64d+63, so the pricing cluster's bus for destination d can be
+routed straight across. From the south, the east edge holds destinations 7,
+3, 6, 2, 1, 5, 0 and 4, and then ``dst_link_up``. The position of every pin
+is in the Pin order section. The top-level flow must keep this order.
+
+Signals use M1 to M7 inside the block. M8 and M9 carry the power mesh, which
+the chip feeds from bumps over the block. The abstract obstructs every layer
+from M1 to M9 over the whole outline, so no chip wire can cross the block.
 
 Clocks and resets
 =================
@@ -42,22 +87,33 @@ with ``scan_en`` high.
 
 The block's own clock trees delay each clock from its pin to the registers.
 Balance the chip's clock tree to the mean arrival at the port registers, which
-the hand-off timing views include. The figures below are the mean arrivals
-at the ingress and host port registers in the release run ``signoff-3``, from
-``make clock-latency``.
+the hand-off timing views include. The table gives the mean arrivals at the
+port registers of each interface from ``make clock-latency`` on the base
+layout of the release run ``signoff-3``. The base layout rebuilt at commit
+81efb6a gave the same figures.
 
-==============  ===========  ===========  ===========
-Clock           SS           TT           FF
-==============  ===========  ===========  ===========
-``core_clk``    524 ps       384 ps       305 ps
-``fabric_clk``  215 ps       164 ps       137 ps
-==============  ===========  ===========  ===========
+=====================  ==============  ==========  ==========  ==========
+Port registers         Clock           SS          TT          FF
+=====================  ==============  ==========  ==========  ==========
+Ingress (253)          ``core_clk``    524.3 ps    384.2 ps    305.7 ps
+Credits (8)            ``core_clk``    527.1 ps    386.5 ps    308.0 ps
+``dst_link_up`` (1)    ``core_clk``    526.2 ps    385.6 ps    307.1 ps
+Destinations (520)     ``core_clk``    523.7 ps    382.8 ps    304.5 ps
+Host (86)              ``fabric_clk``  215.0 ps    164.2 ps    136.8 ps
+=====================  ==============  ==========  ==========  ==========
+
+Each port register lies within 8.7 ps of its interface's mean at SS. The ECO
+revision's arrivals are not yet measured, because its layout has not been
+built. Its clock tree is frozen and its added flops join existing leaves, so
+the same figures are expected, but no figure stands for them until
+``make clock-latency`` has run on the ECO layout.
 
 Each reset is active low, asynchronous at the port and synchronized inside the
 block. Hold each reset low for at least 32 ``core_clk`` cycles and 8
 ``fabric_clk`` cycles, whichever is longer. Either reset may be applied alone.
 Tables, multipliers and ``NODE_HI`` keep their contents through a core reset,
-and are not initialized by any reset.
+and are not initialized by any reset. In the ECO revision a core reset also
+clears ``LANE_FLAGS``.
 
 Connections to the neighbours
 =============================
@@ -81,7 +137,7 @@ alike. It supports word accesses only.
 Timing budgets
 ==============
 
-The block was closed with these budgets at the slow corner (SS, 0.63 V,
+Both revisions are closed with these budgets at the slow corner (SS, 0.63 V,
 100 C), counted from the mean clock arrival at the port registers.
 
 ==================================  ===========================================
@@ -95,22 +151,109 @@ Inputs                              driven by ``BUFx4_ASAP7_75t_L``
 Outputs                             4 fF load
 ==================================  ===========================================
 
-Power
-=====
+Power and bumps
+===============
 
-The block is fed from bump points on its M9 straps, over a VDD and VSS
-checkerboard at a 30 um pitch, and at 20 um rows over the central band where
-the head tables, queues and most flops sit. The static drop was planned
-within 3% per rail with 3 mW per node memory, 1 mW per head table and 1.5 mW
-per queue. Because the drops of the chip's grid and the block's grid add, the
-chip must hold its own share of the drop budget at these points.
+The block's grid is fed from bump points on its M9 straps. The block was
+analysed with the bumps below, which are its own assumption and must be
+confirmed against the chip's bump map.
+
+================================  ============================================
+Item                              Assumed
+================================  ============================================
+Pattern                           VDD and VSS in a checkerboard
+Pitch over the lane bands         30 um in both directions
+Row pitch over the central band   20 um
+Columns                           Centred on the core, at x = 7 to 157 um
+Pad width                         16 um, each pad feeding every M9 strap of
+                                  its net under it
+Feed points                       95 on VDD and 114 on VSS
+================================  ============================================
+
+The static drop was planned within 3% per rail with 3 mW per node memory,
+1 mW per head table and 1.5 mW per queue, and the release run ``signoff-3``
+measured 2.68% on VDD and 2.55% on VSS. Because the drops of the chip's grid
+and the block's grid add, the chip must hold its own share of the drop budget
+at these points. The ECO revision adds under 300 cells and leaves the grid as
+it is.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the routed block to ``build/handoff/``.
-The fakeregfile macro has no layout in the PDK, so the GDS holds the
-queue memories as empty cells that the chip's GDS merge must fill.
+``make handoff`` writes the views of each revision into a folder of its own,
+``build/handoff/base`` from the base layout and ``build/handoff/eco`` from the
+ECO layout, which it builds first. ``make handoff-base`` writes the base
+revision alone. Each folder holds the files below.
+
+================================  ============================================
+File                              Contents
+================================  ============================================
+``margilan_sxe.gds``              Layout of the routed block
+``margilan_sxe.lef``              Abstract with the pins, supply straps and
+                                  obstructions
+``margilan_sxe_SS.lib``,          Timing views of the functional mode at each
+``_TT.lib``, ``_FF.lib``          corner
+``margilan_sxe.v``                Routed netlist, ports in RTL order
+``margilan_sxe.spef``             Parasitics of the routed block
+``margilan_sxe.sdc``              Constraints the routed block was closed with
+``margilan_sxe_pin_order.rst``    Pin order of this revision's abstract
+================================  ============================================
+
+Each timing view is written in a session with only its own corner loaded, from
+the functional constraints without their driving cells, so the view does not
+count the clock port's driver into its arcs. Set your own drivers at the top.
+Only the functional mode is modelled, with ``scan_en`` held at 0. The views
+use the one extraction in the SPEF at every corner. The SDC names internal
+clock pins as references for the port delays, so it serves flat timing with
+the netlist and the SPEF, not the timing views.
+
+The fakeregfile macro has no layout in the PDK, so the GDS holds the queue
+memories as empty cells that the chip's GDS merge must fill.
+
+Before it passes a revision, ``make handoff`` checks that:
+
+* the abstract has the same 786 signal pins as the routed DEF, each on the
+  same edge,
+* the timing views of all three corners have exactly the abstract's port bits
+  and link inside a wrapper,
+* the SS view's clock-to-output is slower than the FF view's,
+* the abstract's pin order equals the committed pin order table, pin by pin,
+* the same comparison rejects a copy of the abstract in which ``dst_data[0]``
+  is moved by 1 um.
+
+``make handoff-base`` at commit b725a04 passed on the base layout rebuilt at
+commit 81efb6a, with these clock-to-output delays of ``dst_valid[0]``.
+
+=========  ================
+Corner     Clock-to-output
+=========  ================
+SS         646.3 ps
+TT         461.4 ps
+FF         358.2 ps
+=========  ================
+
+The ECO revision's views have been built only from a stand-in copy of the base
+layout, on which the checks passed and the pin order check failed as it must
+on an abstract with ``in_valid`` moved by 0.5 um. Its real views and figures
+follow once the ECO layout exists.
+
+Estimates
+=========
+
+The memories have a typical timing view only, which the flow and sign-off use
+at SS and FF as well, and a stated power instead of a characterized one.
+Every figure that rests on them is an estimate. In the release run
+``signoff-3`` these are:
+
+* setup and hold slack on paths into and out of the memories,
+* the memories' clock arrival, 555.8 ps on average at SS against 523.2 ps for
+  the core registers,
+* the static drop, 2.68% on VDD and 2.55% on VSS,
+* the power of the TT workload, 195.2 mW with 167.7 mW of it in the macros.
+
+The hand-off timing views do not rest on the memories' views. The session that
+writes each of them counts the port paths into or out of a memory, and
+``make handoff-base`` found none at SS, TT and FF.
 
 Test
 ====
@@ -118,4 +261,19 @@ Test
 There are 16 scan chains, chains 0 to 14 on ``core_clk`` and chain 15 on
 ``fabric_clk``. Scan flops have no asynchronous reset. Hold ``scan_en`` low in
 functional operation. The chain lists are written with the layout as
-``scan_chains.txt``.
+``scan_chains.txt``. The ECO revision's added flops join the core chains in
+pairs, so each chain keeps its length's parity.
+
+Pin order
+=========
+
+The table lists every signal pin of the base revision's abstract with its
+edge, its place along that edge and its layer. Positions are the pin's centre
+in um from the block's south-west corner, measured along the edge, and order
+counts from the south on the west and east edges and from the west on the
+south edge. The table is generated by ``scripts/pin_order.py`` from the base
+revision's abstract (``make handoff-pin-order``) and is not edited by hand.
+``make handoff`` holds the abstract of each revision to it, so the ECO
+revision's pins are checked against the same table.
+
+.. include:: pin_order.rst
