@@ -2,10 +2,11 @@
 
 # revisions
 # HANDOFF_SOURCE is the path of a routed layout's files without their extension. Each revision gets a folder of its
-# own under HANDOFF_ROOT.
+# own under HANDOFF_ROOT. The ECO's copies in build/eco/flow/results leave out its database, so its views are taken
+# from the flow variant's own results.
 HANDOFF_ROOT ?= $(CURDIR)/build/handoff
 HANDOFF_BASE_SOURCE ?= $(LAYOUT_RESULTS)/6_final
-HANDOFF_ECO_SOURCE ?= $(CURDIR)/build/eco/flow/results/final
+HANDOFF_ECO_SOURCE ?= $(CURDIR)/build/eco/flow/results/asap7/margilan_sxe/eco/6_final
 HANDOFF_SOURCE ?= $(HANDOFF_BASE_SOURCE)
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/base
 HANDOFF_LAYOUT ?= layout
