@@ -49,6 +49,9 @@ module sxe_host_ahb #(
   logic access_ok;
   logic phase_end;
   logic [14:0] addr_held;
+  logic [1:0] write_age;
+  logic write_aged;
+  logic [31:0] wdata_held;
   logic reset_error_first;
   logic reset_error_second;
 
@@ -96,7 +99,7 @@ module sxe_host_ahb #(
       S_IDLE,
       S_READ_DONE,
       S_ERROR_SECOND: phase_end = 1'b1;
-      S_WRITE: phase_end = bridge_idle;
+      S_WRITE: phase_end = bridge_idle & write_aged;
       default: phase_end = 1'b0;
     endcase
   end
@@ -152,11 +155,32 @@ module sxe_host_ahb #(
     end
   end
 
+  // Take the write data in the first cycle of the data phase, and start the bridge no earlier than three edges
+  // later. A master in reset may drive any ahb_hwdata, and a fabric reset that fell before the data was taken
+  // has by then reached the synchronized reset, which blocks the start.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_age <= '0;
+    end else if (phase_end) begin
+      write_age <= '0;
+    end else if (state == S_WRITE && !write_aged) begin
+      write_age <= write_age + 2'd1;
+    end
+  end
+
+  assign write_aged = (write_age == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (state == S_WRITE && write_age == 2'd0 && !rst) begin
+      wdata_held <= hwdata;
+    end
+  end
+
   // hand the access to the bridge
-  assign start = bridge_idle & ((state == S_WRITE) | (state == S_READ_WAIT));
+  assign start = bridge_idle & (((state == S_WRITE) & write_aged) | (state == S_READ_WAIT));
   assign start_write = (state == S_WRITE);
   assign start_addr = addr_held;
-  assign start_wdata = hwdata;
+  assign start_wdata = wdata_held;
 
   // An address phase that arrives while the slave is held in reset still
   // gets the two-cycle ERROR response. These two flops are not reset, and
