@@ -232,10 +232,11 @@ TT         461.4 ps
 FF         358.2 ps
 =========  ================
 
-The ECO revision's views have been built only from a stand-in copy of the base
-layout, on which the checks passed and the pin order check failed as it must
-on an abstract with ``in_valid`` moved by 0.5 um. Its real views and figures
-follow once the ECO layout exists.
+The ECO revision's views have been built only from two stand-ins, a copy of
+the base layout and the ECO stage run with no edit, and the checks passed on
+both. On the first, the hand-off failed as it must once its abstract had
+``in_valid`` moved by 0.5 um. The real views and figures follow once the ECO
+layout exists.
 
 Estimates
 =========
