@@ -44,7 +44,7 @@ Hand-off views                 Built                     Not yet built, because
 =============================  ========================  ==========================
 
 With no node bit set, the two revisions send the same events, and both are
-closed to the same clock and port budgets.
+held to the same clock and port budgets.
 
 Placement in the chip
 =====================
@@ -137,8 +137,9 @@ alike. It supports word accesses only.
 Timing budgets
 ==============
 
-Both revisions are closed with these budgets at the slow corner (SS, 0.63 V,
-100 C), counted from the mean clock arrival at the port registers.
+The base revision was closed with these budgets at the slow corner (SS,
+0.63 V, 100 C), counted from the mean clock arrival at the port registers.
+The ECO revision is signed off against the same budgets.
 
 ==================================  ===========================================
 Interface                           Budget outside the block
