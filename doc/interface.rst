@@ -474,8 +474,11 @@ The slave follows AHB-Lite with 32-bit word accesses only.
   Wait states hold ``ahb_hreadyout`` low with ``ahb_hresp`` low.
 * ERROR takes two cycles, first ``ahb_hreadyout`` low with ``ahb_hresp`` high,
   then ``ahb_hreadyout`` high with ``ahb_hresp`` high.
-* Writes are posted into a one-entry buffer. A write gets OKAY without wait
-  states when the buffer is free, and wait states until it frees otherwise.
+* Writes are posted into a one-entry buffer. ``ahb_hwdata`` is sampled in the
+  first cycle of the data phase. A write gets OKAY after three wait states, or
+  later if the buffer is still busy then. The wait states let a fabric reset
+  stop a write whose data the master drove while going into reset (see
+  Resets).
 * A read inserts wait states until its data has returned across the bridge.
 * Accesses are carried out in bus order. A read is answered only after all
   earlier writes have been carried out in the core domain.
@@ -657,9 +660,14 @@ Fabric reset
   An address phase at either of the first two ``fabric_clk`` edges that sample
   ``fabric_rst_n`` high gets ERROR. From the third edge on, accesses are served
   normally.
-* A transfer in progress when ``fabric_rst_n`` falls is abandoned. A posted
-  write whose handshake had not finished is carried out once or not at all, and
-  which one is free. Repeat the last write after a fabric reset.
+* A transfer in progress when ``fabric_rst_n`` falls is abandoned. A write
+  that had not finished, whether it was in its data phase, held for a busy
+  buffer or posted with its handshake under way, is carried out once or not at
+  all, and which one is free. If it is carried out, it writes the value that
+  ``ahb_hwdata`` showed in the first cycle of its data phase. A value that the
+  master drives on ``ahb_hwdata`` after the reset falls is never written,
+  although the slave's own synchronized reset asserts only two edges later.
+  Repeat the last write after a fabric reset.
 
 When both resets are asserted together, each of these rules applies, and an
 access in the first cycle after both end gets ERROR.
