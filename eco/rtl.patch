@@ -33,7 +33,7 @@ diff -ruN a/rtl/margilan_sxe.sv b/rtl/margilan_sxe.sv
 diff -ruN a/rtl/sxe_host_ahb.sv b/rtl/sxe_host_ahb.sv
 --- a/rtl/sxe_host_ahb.sv
 +++ b/rtl/sxe_host_ahb.sv
-@@ -82,6 +82,7 @@
+@@ -85,6 +85,7 @@
        endcase
      end else if (haddr[15:8] == 8'h31) begin
        readable = LANE_PRESENT[haddr[7:5]] & (haddr[4:2] <= 3'd4);
@@ -167,7 +167,7 @@ diff -ruN a/rtl/sxe_lane.sv b/rtl/sxe_lane.sv
  
    // register the count strobes before the adders
    always_ff @(posedge clk) begin
-@@ -467,6 +472,19 @@
+@@ -467,6 +472,22 @@
      end
    end
  
@@ -184,10 +184,13 @@ diff -ruN a/rtl/sxe_lane.sv b/rtl/sxe_lane.sv
 +    end
 +  end
 +
++  // check that a drop meeting a clear keeps the flag, which the ports cannot show
++  halted_set_wins: assert property (@(posedge clk) disable iff (rst) halt_drop |=> halted);
++
    // read one counter
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -479,7 +497,7 @@
+@@ -479,7 +500,7 @@
          STAT_RETIRED: stat_rdata <= retired_count;
          STAT_EVENTS:  stat_rdata <= event_count;
          STAT_EMPTY:   stat_rdata <= empty_count;

@@ -5,7 +5,7 @@ import json
 import sys
 from pathlib import Path
 
-AREAS = ("rtl/", "model/", "tb/")
+AREAS = ("rtl", "model", "tb")
 
 
 def main():
@@ -18,7 +18,7 @@ def main():
 
     # point the copied sources into the folder
     def moved(name):
-        return str(source / name) if name.startswith(AREAS) else name
+        return str(source / name) if name.split("/")[0] in AREAS else name
 
     design["files"] = [moved(name) for name in design["files"]]
     design["inc"] = [moved(name) for name in design["inc"]]
