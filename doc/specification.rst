@@ -997,6 +997,44 @@ have free sites for them.
    * - Central band, at ``sxe_host_ahb``
      - About three gates for the write decode of ``LANE_FLAGS``
 
+Bench runs
+----------
+
+The ECO revision's bench is the base bench with the ECO's patches applied. It
+runs with ``+halted_series``, which makes the model drop halted legs and
+expects ``CONFIG.HALTED_SERIES`` to read 1. Its runs are listed in
+``eco/bench_runs.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - The sustained workload with no bit set, for the locked figures
+   * - ``test=halted_rate``
+     - The halted-leg workload and its ``legs_walked_per_lane_cycle``
+   * - ``test=halt_lists``
+     - A halted bit at each position of lists of 1, 2 and 3 nodes and on
+       every leg, latency with 0 to 4 leading halted legs, one node read per
+       cycle on bursts with dropped legs, and dropped legs under credit pauses
+       and host node writes
+   * - ``test=halt_flags``
+     - Set, read, clear and set again per lane, writes of 0, a clear during a
+       run of dropped legs, a drop swept across a clear, both resets and an
+       access of the wrong size
+   * - ``test=halt_traffic``
+     - Halts set and lifted on nodes in use, with six messages waiting on the
+       node, checked against the model's optional legs
+   * - ``test=halt_random``
+     - A long random run with drops, halts changed in traffic, flag clears and
+       a core reset, then a drain in which every destination spends exactly
+       the credits it holds and every lane walks at one node per cycle
+   * - Base runs
+     - ``random_dest``, ``walk_pause``, ``core_reset``, ``reset_host``,
+       ``registers`` and ``scaler`` on the ECO revision
+
 
 Port timing and sign-off
 ========================
