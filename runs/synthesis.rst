@@ -25,9 +25,13 @@ Lanes Estimated cells   Cells   Registers Area (um2)       Standard cells
 8     82,000            68,791  25,819    43,694           12,277
 ===== ================= ======= ========= ================ ==================
 
-``LANES`` stays at 8. The count rises with every lane and 8 is the top of the
-allowed range, so no other count comes nearer to 82,000 cells. The floorplan
-was drawn for 8 lanes and needs no new bands. The netlist has 16% fewer cells
+``LANES`` stays at 8. The count rises with every lane, and 8 is the highest
+count that the design offers, so no other count comes nearer to 82,000 cells.
+The requirements accept 4 to 9 lanes, but the design stops at 8 for the reasons
+that the specification gives under Lane count: nine lanes cannot each send one
+event per cycle into eight destinations (at most 8/9 of full rate), and a
+fifth lane column does not fit a band of the floorplan. The floorplan was
+drawn for 8 lanes and needs no new bands. The netlist has 16% fewer cells
 than the estimate, but not less area (see below).
 
 At 8 lanes the netlist holds these cells.
