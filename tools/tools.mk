@@ -17,6 +17,13 @@ mkdir -p $(1)
 $(SYNTHESIS) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synthesis.log
 endef
 
+# cells by module, each module kept apart
+# $(1) output folder, $(2) lane count, $(3) sources, rtl/ when empty
+define run_cell_count
+mkdir -p $(1)
+$(SYNTHESIS) tools/cell_count.tcl $(1) $(2) $(3) > $(1)/cell_count.log 2>&1 || { tail -n 20 $(1)/cell_count.log; exit 1; }
+endef
+
 # lint
 # $(1) top, $(2) models of library cells and macros, $(3) sources. The cells stay black boxes, so that the clock
 # gate's latch does not trip the rule against latches.
