@@ -173,7 +173,7 @@ ECO_SOURCE_STAMP := $(call stamp,eco-source,$(ECO_COPIED) $(ECO_PATCHES) $(ECO_R
 # The copy's RTL is listed when a recipe runs, after the copy is made.
 ECO_RTL_FILES = $(ECO_SRC)/rtl/sxe_pkg.sv $(filter-out %/sxe_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
-.PHONY: eco-source eco-patches eco-sim eco-synth eco-equiv
+.PHONY: eco-source eco-patches eco-sim eco-synth eco-count eco-equiv
 
 eco-source: $(ECO_SOURCE_STAMP)
 
@@ -241,6 +241,17 @@ eco-synth: $(ECO_SYNTH_STAMP)
 $(ECO_SYNTH_STAMP): $(ECO_SOURCE_STAMP)
 	$(call run_synthesis,$(ECO_SYNTH_DIR),$(LANES),$(ECO_RTL_FILES))
 	$(call close_stamp,eco-synth)
+
+# cells of each module in both revisions, with every module kept apart
+# Synthesis draws a changed module's cells anew, and its neighbours' with it, so a change of a few cells
+# shows only among some tens that moved. The added registers are exact.
+ECO_COUNT_DIR := $(ECO_DIR)/count
+
+eco-count: $(ECO_SOURCE_STAMP)
+	$(call run_cell_count,$(ECO_COUNT_DIR)/base,$(LANES))
+	$(call run_cell_count,$(ECO_COUNT_DIR)/eco,$(LANES),$(ECO_RTL_FILES))
+	python3 scripts/eco_cell_count.py $(ECO_COUNT_DIR)/base/cells_by_module.tsv $(ECO_COUNT_DIR)/eco/cells_by_module.tsv \
+	    | tee $(ECO_COUNT_DIR)/compare.txt
 
 # equivalence of the ECO netlist to the patched RTL
 ECO_EQUIV_STAMP := $(call stamp,eco-equiv,$(EQUIVALENCE_FILES),$(ECO_SYNTH_STAMP) $(TOOL_VERSIONS))

@@ -592,8 +592,10 @@ adds about 5.3 um of height and 1.8 um of width.
 At RTL freeze (commit 349b7d8) synthesis gave 14,159 um2 of cells with every
 flop counted as its scan twin. The core is therefore 159.84 um wide and
 479.52 um tall (3.00:1), 76,646 um2 at 59.9% utilization, inside a die of
-164.16 by 483.84 um. The floorplan script derives and prints these figures
-from the netlist.
+164.16 by 483.84 um, which the specification's limits now bound. The layout
+settings hold this outline (``CORE_OUTLINE``), so that a later change of the
+netlist cannot move it. The floorplan script still derives the outline from
+the netlist and prints it beside the frozen one.
 
 The height must hold the macro stack of two node-memory bands and the central
 band, and the width must hold four lane columns, so :math:`H_{min}` and
@@ -642,13 +644,35 @@ about 146 x 438 um, and the utilization falls below 60%.
      - Lanes 4 to 7, arranged as in the north band
 
 The macros stay in the library orientation (R0), with all their pins on the
-west edge on M4. In each lane column the message FIFO and walk controller sit
-beside the address pins at the top of the macro, and the scaler beside
-``rd_out`` at the bottom. Because the macros are not flipped, the north band
-faces the central band with the macro's ``rd_out`` end and the south band with
-its address end. In the north band the message link therefore runs the height
-of the column and the event link is short, and in the south band the reverse
-holds. No crossbar wire runs more than about 150 um.
+west edge on M4: ``rd_out`` on the lowest 68 um, the write data above it and
+the address, enables and clock on the top 26 um. Because the macros are not
+flipped, the north band faces the central band with the macro's ``rd_out`` end
+and the south band with its address end.
+
+Each lane's cells are held in its column during global placement by a fence
+(an exclusive placement region) that the floorplan script draws from the
+column's edges. The script finds a lane's registers, clock gates and memory by
+their hierarchical names. Synthesis keeps no module names on gates, so a gate
+belongs to a lane when every register and macro pin that its output reaches
+before the next register belongs to that lane. The crossbar input FIFOs belong
+to the crossbar and stay in the central band, and so does a gate that reaches
+two lanes or the central logic. The fences are removed before legalization, so
+that repair, hold buffers and the clock tree can place cells anywhere, and
+legalization moves the lane cells by a few microns at most. The floorplan
+check requires at least 90% of each lane's cells inside its column on the
+routed layout.
+
+In the south band the message FIFO and walk controller sit at the address end
+of the column, next to the central band, and the scaler at the ``rd_out`` end.
+In the north band the placer keeps the message FIFO, walk controller and event
+stage at the ``rd_out`` end, which faces the central band, and puts the
+multiplier table at the address end, with the scaler between them. Both
+ends of a north column are about equally far from the next-pointer loop,
+which runs from ``rd_out`` to the address pins whatever the order, while the
+message link from the dispatcher and the event link to the crossbar both come
+from the central band. The north order therefore keeps both links short, and
+the multiplier table, which is read only through the node's code field, takes
+the far end. No crossbar wire runs more than about 150 um.
 
 The crossbar input FIFOs are the largest group of cells in the central band,
 8 x 16 entries of 67 bits (event and destination), 8,576 flops or about
@@ -770,9 +794,9 @@ trunk where it is placed.
 Each clock pin joins the tap of the region it is placed in. Pins in the
 central band join the central tap. Pins in a lane band join the tap of the
 column that ends at the next memory to their east, which is the column of the
-lane whose memory that is. The placer does not keep a lane's logic in its own
-column, so a tap clocks what lies in its column, whichever module it belongs
-to.
+lane whose memory that is. Since each lane's logic is held in its column
+(see Bands), a column's tap clocks its own lane's registers, and the central
+tap clocks the ingress, crossbar, queues and host logic.
 
 The tree builder then builds a tree below each tap. The trees behind the clock
 gates are built first, so that each tap's tree starts a gate early by the
@@ -782,6 +806,17 @@ mean arrivals spread by about 80 ps. After the trees are built, each tap except
 the latest gets delay buffers ahead of its tap buffer, and the last of them is
 sized, until its mean arrival at its registers is within a few picoseconds of
 the latest tap's.
+
+Every clock cell is an LVT cell: the trunk, hub, headers, taps, delay
+buffers and the trees that the tree builder adds, which are given an LVT
+buffer list. The clock gates are LVT too, since synthesis maps them so. Cells
+of one flavour scale alike from SS to FF, so the balance that is made at SS
+holds at the other corners. With the tree builder's own choice, the tap trees
+came out in SLVT under an RVT trunk and RVT delay buffers, and the SLVT share
+of the block rose from 13.8% to 19.0%. Hold buffers are LVT as well, because
+the layout libraries leave out RVT: at the fast corner an LVT buffer gives a
+picosecond of hold for 1.78 ps of delay at SS, against 1.93 ps for an RVT one,
+and ports pay that delay at SS on their setup paths.
 
 The SRAM clock pins are taken off the clock net before the tree is built and
 hung afterwards on a buffer of their own, fed from the same net as the nearest
@@ -996,6 +1031,49 @@ have free sites for them.
        decode and ``CONFIG`` bit 8
    * - Central band, at ``sxe_host_ahb``
      - About three gates for the write decode of ``LANE_FLAGS``
+
+Cell count
+----------
+
+``make eco-count`` synthesizes both revisions with every module kept apart
+and compares them module by module. The run at commit e89d5ce gave the figures
+below. Synthesis draws a changed module's cells anew, and some of its
+neighbours' with it (``sxe_ingress`` and ``sxe_scaler`` have no change of
+their own), so for the lane the count is taken from the lane's cone in the
+flat ECO netlist of ``make eco-synth`` instead. There the lane's new logic is
+two flops, an AO33 and an inverter for the flag, a NOR2 for the clear strobe,
+an inverter on ``rd_out[0]`` with the node stage's AND2 replaced by an AND3,
+and two or three cells in the status bit's mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Module
+     - Flops added
+     - Cell change by synthesis
+     - Cells counted
+   * - ``sxe_lane``, per lane
+     - 2
+     - -2
+     - About 8 added and 2 replaced, 80 for 8 lanes
+   * - ``sxe_host_regs``
+     - 9
+     - +38
+     - 38
+   * - ``sxe_host_ahb``
+     - 0
+     - +2
+     - 2
+   * - Total
+     - 25
+     -
+     - About 120, with one scan inverter
+
+The ECO therefore needs well under half of the 300 cells that the
+specification allows, before the buffers and moved cells that the layout
+script adds. The layout's own count of added and moved cells is the figure
+that the limit applies to.
 
 Bench runs
 ----------
