@@ -1027,7 +1027,7 @@ have free sites for them.
    * - Beside each lane's ``stat_rdata[0]`` flop
      - One or two gates for the flag's bit in the status word, per lane
    * - Central band, at ``sxe_host_regs``
-     - Nine flops and about twenty gates for the clear strobes, the lane
+     - Nine flops and about thirty gates for the clear strobes, the lane
        decode and ``CONFIG`` bit 8
    * - Central band, at ``sxe_host_ahb``
      - About three gates for the write decode of ``LANE_FLAGS``
