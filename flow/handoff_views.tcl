@@ -217,6 +217,25 @@ puts "handoff: reading the routed block"
 read_db $source.odb
 read_spef $source.spef
 
+# Check that every cell with signal pins has a timing model
+# A cell without one leaves its paths out of the view without an error, as when the layout settings no longer list
+# a threshold voltage that the layout uses.
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+set missing {}
+dict for {name master} $masters {
+    set signal_pins [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] in {SIGNAL CLOCK}}}]
+    if {[lsearch $signal_pins 1] >= 0 && [llength [get_lib_cells -quiet */$name]] == 0} {
+        lappend missing $name
+    }
+}
+if {[llength $missing] > 0} {
+    error "handoff: no $view timing model for [llength $missing] cell types of the layout: [lrange [lsort $missing] 0 9]"
+}
+puts "handoff: [dict size $masters] cell types in the layout, and each one with signal pins has a $view timing model"
+
 # Apply the view constraints behind the built tree
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
