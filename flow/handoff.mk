@@ -77,9 +77,12 @@ handoff-views: $(HANDOFF_VIEWS)
 handoff-pin-order: $(HANDOFF_ROOT)/base/margilan_sxe.lef
 	$(HANDOFF_PIN_SCRIPT) $< --out $(HANDOFF_PIN_ORDER)
 
-# Route the block when its results are missing
-$(HANDOFF_INPUTS) &:
-	$(MAKE) --no-print-directory $(HANDOFF_LAYOUT)
+# Stop when a routed result is missing
+# The hand-off never starts a layout by itself, because one may already be rebuilding the same folder, and a failed
+# layout run would delete the results that it names as targets.
+$(HANDOFF_INPUTS):
+	@echo "handoff: $@ is missing, run make $(HANDOFF_LAYOUT) first"
+	@exit 1
 
 # Copy the layout's own GDS, parasitics and constraints
 $(HANDOFF_BLOCK).%: $(HANDOFF_SOURCE).%
