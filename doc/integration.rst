@@ -183,8 +183,11 @@ Hand-off views
 
 ``make handoff`` writes the views of each revision into a folder of its own,
 ``build/handoff/base`` from the base layout and ``build/handoff/eco`` from the
-ECO layout, which it builds first. ``make handoff-base`` writes the base
-revision alone. Each folder holds the files below.
+ECO layout, which it brings up to date first with ``make eco-layout``.
+``make handoff-base`` writes the base revision alone. Build the base layout
+with ``make layout`` before you run either, because the hand-off never starts
+it and stops when a routed result is missing. Each folder holds the files
+below.
 
 ================================  ============================================
 File                              Contents
@@ -213,6 +216,8 @@ memories as empty cells that the chip's GDS merge must fill.
 
 Before it passes a revision, ``make handoff`` checks that:
 
+* every cell type with signal pins in the layout has a timing model at each
+  corner,
 * the abstract has the same 786 signal pins as the routed DEF, each on the
   same edge,
 * the timing views of all three corners have exactly the abstract's port bits
