@@ -26,6 +26,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 export CORE_UTILIZATION = 60
+# core outline frozen with the RTL, 164.16 x 483.84 um with the margins
+export CORE_OUTLINE = 159.840 479.520
 export CORE_ASPECT_RATIO = 3
 export CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

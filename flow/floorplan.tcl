@@ -70,6 +70,17 @@ if {$width < $width_least} {
 set step_x 0.432
 set width [expr {ceil($width / $step_x) * $step_x}]
 set height [expr {ceil($height / $step_y) * $step_y}]
+
+# Keep the outline of RTL freeze once it is set, and report the one that
+# the netlist alone would give
+if {[info exists ::env(CORE_OUTLINE)]} {
+  puts [format "Outline: the netlist alone gives %.3f x %.3f um" $width $height]
+  lassign $::env(CORE_OUTLINE) width height
+  if {$width < $width_least || $height < $height_least} {
+    utl::error FLW 915 [format "The frozen core of %.3f x %.3f um is under %.3f x %.3f um" \
+      $width $height $width_least $height_least]
+  }
+}
 set margin $::env(CORE_MARGIN)
 set central [expr {$height - 2 * $band_height}]
 
