@@ -6,8 +6,10 @@
 # and size the last of them, until its mean is nearest the latest.
 
 set block [ord::get_db_block]
-set delay_cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-set delay_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+# Take the delays in the trunk's flavour
+regexp {_([A-Z]+)$} [[[$block findInst clock_hub] getMaster] getName] -> clock_flavour
+set delay_cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$clock_flavour]
+set delay_sizes [lmap size {x2 x3 x4f x5 x6f} {format BUF%s_ASAP7_75t_%s $size $clock_flavour}]
 set most_delays 8
 
 proc tap_pins {net} {

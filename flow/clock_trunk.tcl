@@ -4,8 +4,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-set trunk_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-set branch_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+# Build every clock cell in LVT, the flavour of the clock gates, so that
+# the balance made at SS holds at the other corners too.
+set clock_flavour L
+set trunk_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_flavour]
+set branch_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$clock_flavour]
+set tree_cells [lmap size {x2 x3 x4f x6f x8 x12f x16f} {format BUF%s_ASAP7_75t_%s $size $clock_flavour}]
 set trunk_step [expr {60 * $dbu}]
 
 source [file join [file dirname [info script]] odb_procs.tcl]
@@ -164,8 +168,10 @@ while {[llength $pending] > 0} {
 # taps' trees then see each gate's delay to its registers and start that
 # gate early by as much. Listed with the taps in one pass, the gated trees
 # are built but not balanced, and gated registers came up to 300 ps late.
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -clk_nets $gated_nets
+clock_tree_synthesis -buf_list $tree_cells -root_buf [$branch_cell getName] \
+  -sink_clustering_buffer [$branch_cell getName] -sink_clustering_enable -repair_clock_nets -clk_nets $gated_nets
 set leaf_nets [lmap net [dict values $taps] {$net getName}]
 lappend leaf_nets fabric_clk
 puts "Clock trunk: $segments trunk buffers, [dict size $taps] taps, [llength $gated_nets] gated nets"
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $leaf_nets]
+set ::env(CTS_ARGS) [list -buf_list $tree_cells -root_buf [$branch_cell getName] \
+  -sink_clustering_buffer [$branch_cell getName] -sink_clustering_enable -repair_clock_nets -clk_nets $leaf_nets]

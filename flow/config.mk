@@ -13,7 +13,7 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/margilan_sxe_func.sdc
 
 # Libraries
 export CORNER = WC
-export ASAP7_USE_VT ?= LVT RVT SLVT
+export ASAP7_USE_VT ?= LVT SLVT
 MACRO_NAMES = fakeram7_2048x39 fakeram7_256x32 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
