@@ -25,7 +25,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Bring in a new netlist and drop every stage built from the old one, also
 # when the layout scripts or settings change
 LAYOUT_STAGE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,odb_procs.tcl floorplan.tcl scan_swap.tcl \
-  macros.tcl pdn.tcl scan_stitch.tcl pins.tcl scan_enable.tcl place_repair.tcl clock.tcl \
+  macros.tcl lane_regions.tcl pdn.tcl scan_stitch.tcl pins.tcl scan_enable.tcl place_repair.tcl clock.tcl \
   clock_trunk.tcl clock_balance.tcl clock_repair.tcl scan_reorder.tcl global_route.tcl route_repair.tcl \
   final.tcl)
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG)

@@ -150,3 +150,4 @@ foreach inst [concat [dict values $node_memories] [dict values $head_tables] [di
 dict for {master strip} $strips {
   puts "Macros: hold buffer room beside each $master: $strip"
 }
+source [file join [file dirname [info script]] lane_regions.tcl]

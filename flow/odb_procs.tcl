@@ -89,3 +89,86 @@ proc add_buffer {master name x y input} {
   $inst setPlacementStatus PLACED
   return $inst
 }
+
+# Return the lane that a name of the lanes' hierarchy belongs to, or ""
+proc lane_of_name {name} {
+  if {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.} $name -> lane]} {
+    return $lane
+  }
+  return ""
+}
+
+# Map each standard cell of a lane to its lane. Synthesis keeps the module
+# path only in the names of registers, instantiated clock gates and macros, so
+# a cell without a path (a gate or an inferred clock gate) goes with the
+# registers that its output reaches before the next register: to a lane if
+# they all belong to that lane, and to the central band otherwise.
+proc lane_cells {} {
+  global lane_cone
+  array unset lane_cone
+  set lanes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set labels [lane_reach $inst 1]
+    if {[llength $labels] == 1 && [lindex $labels 0] ne "central"} {
+      dict set lanes $inst [lindex $labels 0]
+    }
+  }
+  array unset lane_cone
+  return $lanes
+}
+
+proc lane_reach {inst own} {
+  global lane_cone
+  if {[info exists lane_cone($inst)]} {
+    return $lane_cone($inst)
+  }
+  set lane [lane_of_name [$inst getName]]
+  set label [expr {$lane eq "" ? "central" : $lane}]
+  if {[string match *.* [$inst getName]]} {
+    return $label
+  }
+  if {!$own && ([[$inst getMaster] getType] ne "CORE" || [is_register $inst])} {
+    return $label
+  }
+  set lane_cone($inst) {}
+  set labels {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend labels central
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend labels {*}[lane_reach [$load getInst] 0]
+      }
+    }
+  }
+  set lane_cone($inst) [lsort -unique $labels]
+}
+
+# Drop the lane regions once global placement has spread the cells
+proc release_lane_regions {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    if {[string match lane*_cells [$group getName]]} {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+  }
+  foreach region [$block getRegions] {
+    if {[string match lane*_column [$region getName]]} {
+      odb::dbRegion_destroy $region
+    }
+  }
+}

@@ -2,6 +2,10 @@
 
 set block [ord::get_db_block]
 
+# Free the lane cells for legalization and repair
+source [file join [file dirname [info script]] odb_procs.tcl]
+release_lane_regions
+
 proc on_clock {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp -nocase {^(clk|wclk|rclk)$} [[$iterm getMTerm] getName]]} {

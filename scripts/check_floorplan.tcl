@@ -114,6 +114,36 @@ verdict lane_bands [expr {[llength $misplaced] == 0 && [dict size $node_memories
   [format "%d node memories, central band %.1f to %.1f um; off plan: %s" \
     [dict size $node_memories] $south_top $north_bottom $misplaced]
 
+# Each lane's cells in its own column
+source [file join [file dirname [info script]] .. flow odb_procs.tcl]
+interp recursionlimit {} 100000
+set least_share 90.0
+set members [lane_cells]
+set shares {}
+set short {}
+foreach column [lane_columns] {
+  lassign $column lane band west memory_west memory_east bottom top
+  set inside 0
+  set count 0
+  dict for {inst owner} $members {
+    if {$owner != $lane} {
+      continue
+    }
+    incr count
+    lassign [center $inst] x y
+    if {$x >= $west && $x <= $memory_west && $y >= $bottom && $y <= $top} {
+      incr inside
+    }
+  }
+  set share [expr {$count ? 100.0 * $inside / $count : 0.0}]
+  lappend shares [format "%d %.1f%%" $lane $share]
+  if {$share < $least_share} {
+    lappend short $lane
+  }
+}
+verdict lane_columns [expr {[llength $shares] == 8 && [llength $short] == 0}] \
+  "cells of each lane inside its column, at least ${least_share}%: [join $shares {, }]"
+
 set head_east 0
 foreach inst [dict values $head_tables] {
   set head_east [expr {max($head_east, [lindex [box_microns [$inst getBBox]] 2])}]
@@ -414,7 +444,7 @@ for {set number 0} {$number < [llength $expected_clocks]} {incr number} {
     set source [[$last findITerm D] getNet]
     while {$source ne "NULL"} {
       set driver [driver_of $source]
-      if {[llength [$source getBTerms]] > 0} {
+      if {[llength [$source getBTerms]] > 0 && [[lindex [$source getBTerms] 0] getIoType] eq "INPUT"} {
         if {[[lindex [$source getBTerms] 0] getName] in {core_rst_n fabric_rst_n}} {
           lappend chain_faults "chain $number ends on a reset synchronizer"
         }
