@@ -47,6 +47,11 @@ proc add_branch {master name pins input leaf_size} {
     foreach entry $run {
       [lindex $entry 0] connect $leaf
     }
+
+    # Keep repair from merging leaves, as it did once the lanes kept to
+    # their columns (66 loads on one leaf)
+    $leaf setDoNotTouch 1
+    [[$leaf getFirstOutput] getInst] setDoNotTouch 1
     incr leaves
   }
   return $leaves

@@ -71,19 +71,38 @@ dict for {number members} $chains {
     if {![$input isInputSignal]} {
       continue
     }
+    # Follow buffers and inverter pairs back to the last flop. The tail moves
+    # at the farthest cell that serves the chain alone with an even number of
+    # inverters behind it, since repair may share the cells nearer the flop
+    # with functional loads.
     set load $input
+    set candidate $input
+    set alone 1
+    set flips 0
     while {$load ne "NULL" && [$load getNet] ne $last_net} {
       set net [$load getNet]
       set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
-          || [llength [$net getITerms]] != 2} {
+      set kind [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+      if {![string match BUF* $kind] && ![string match INV* $kind]} {
         set load NULL
       } else {
+        if {[llength [$net getITerms]] != 2} {
+          set alone 0
+        }
+        if {[string match INV* $kind]} {
+          incr flips
+        }
         set load [single_input [$driver getInst]]
+        if {$alone && $flips % 2 == 0} {
+          set candidate $load
+        }
       }
     }
+    if {$load ne "NULL" && $flips % 2} {
+      utl::error FLW 942 "Chain $number reaches scan_out\[$number\] through an odd number of inverters"
+    }
     if {$load ne "NULL"} {
-      set tail_load $load
+      set tail_load $candidate
     }
   }
   if {$tail_load eq "NULL"} {

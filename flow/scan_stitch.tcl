@@ -53,8 +53,9 @@ proc clock_source {iterm} {
 proc data_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    # An output port on the way, such as dst_link_up, is passed by.
     set bterms [$net getBTerms]
-    if {[llength $bterms] > 0} {
+    if {[llength $bterms] > 0 && [[lindex $bterms 0] getIoType] eq "INPUT"} {
       return [list port [[lindex $bterms 0] getName]]
     }
     set driver [driver_of $net]
