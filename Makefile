@@ -99,6 +99,7 @@ $(EQUIV_STAMP): | $(SYNTH_NETLIST)
 LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_SDC := $(FUNC_SDC)
 -include flow/flow.mk flow/handoff.mk
+-include flow/eco.mk
 
 # The layout is redone when the netlist's stamp, the constraints, the layout scripts or settings change.
 LAYOUT_STAMP := $(call stamp,layout,$(LAYOUT_SDC) $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG),$(SYNTH_STAMP) $(LAYOUT_WORK) $(LAYOUT_THREADS) $(TOOL_VERSIONS))

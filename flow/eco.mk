@@ -1,0 +1,69 @@
+# ECO revision layout
+
+ECO_LAYOUT_WORK ?= $(CURDIR)/build/eco/flow
+ECO_LAYOUT_THREADS ?= 4
+ECO_LAYOUT_RESULTS = $(ECO_LAYOUT_WORK)/results/asap7/margilan_sxe/eco
+ECO_LAYOUT_REPORTS = $(ECO_LAYOUT_WORK)/reports/asap7/margilan_sxe/eco
+ECO_LAYOUT_LOGS = $(ECO_LAYOUT_WORK)/logs/asap7/margilan_sxe/eco
+ECO_LAYOUT_FINAL = $(ECO_LAYOUT_WORK)/results
+
+# The routed base that the edit starts from, and the edit itself
+ECO_LAYOUT_BASE ?= $(LAYOUT_RESULTS)
+ECO_EDIT ?=
+ECO_PLACES ?= $(LAYOUT_SCRIPTS)/eco_places.tcl
+
+# Free sites are counted in this square around each anchor, in um, and the stage stops when more cells are
+# added or moved than the specification allows.
+ECO_SITE_WINDOW ?= 10
+ECO_CELL_LIMIT ?= 300
+
+# The ECO is a variant of the stock flow in a work folder of its own, so its final report, parasitics and GDS
+# come from the flow's own steps.
+ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+  WORK_HOME=$(ECO_LAYOUT_WORK) \
+  FLOW_VARIANT=eco \
+  OPENROAD_EXE=$(LAYOUT_EXE) \
+  NUM_CORES=$(ECO_LAYOUT_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC))
+
+ECO_STAGE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,odb_procs.tcl eco_procs.tcl eco_sites.tcl eco_stage.tcl)
+
+# The stage is redone when the base's inputs, the stage's scripts or the edit change.
+ECO_LAYOUT_STAMP := $(call stamp,eco-layout,$(LAYOUT_SDC) $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG) \
+  $(ECO_STAGE_SCRIPTS) $(ECO_EDIT) $(ECO_PLACES),$(SYNTH_STAMP) $(LAYOUT_WORK) $(LAYOUT_THREADS) $(ECO_LAYOUT_BASE) \
+  $(ECO_LAYOUT_WORK) $(ECO_LAYOUT_THREADS) $(ECO_SITE_WINDOW) $(ECO_CELL_LIMIT) $(TOOL_VERSIONS))
+
+.PHONY: eco-layout eco-layout-run
+
+eco-layout: $(ECO_LAYOUT_STAMP)
+
+$(ECO_LAYOUT_STAMP): $(SYNTH_STAMP)
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory eco-layout-run
+	$(call close_stamp,eco-layout)
+
+# Run the stage on the base as it stands
+eco-layout-run:
+	@test -f $(ECO_LAYOUT_BASE)/6_final.odb || { echo "eco-layout: FAIL, no routed base in $(ECO_LAYOUT_BASE)"; exit 1; }
+	rm -rf $(ECO_LAYOUT_RESULTS) $(ECO_LAYOUT_REPORTS) $(ECO_LAYOUT_LOGS) $(ECO_LAYOUT_FINAL)/final.* \
+	  $(ECO_LAYOUT_FINAL)/eco_*.txt $(ECO_LAYOUT_FINAL)/scan_chains.txt
+	mkdir -p $(ECO_LAYOUT_RESULTS)
+	@echo "eco-layout: $(if $(ECO_EDIT),edit $(notdir $(ECO_EDIT)),no edit) on $(ECO_LAYOUT_BASE)"
+	$(ECO_LAYOUT_MAKE) ECO_LAYOUT_BASE=$(ECO_LAYOUT_BASE) ECO_EDIT=$(ECO_EDIT) ECO_PLACES=$(ECO_PLACES) \
+	  ECO_SITE_WINDOW=$(ECO_SITE_WINDOW) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
+	  RUN_SCRIPT=$(LAYOUT_SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(ECO_LAYOUT_RESULTS)/6_1_fill.odb
+	cp $(ECO_LAYOUT_BASE)/6_final.sdc $(ECO_LAYOUT_RESULTS)/6_1_fill.sdc
+	@echo "eco-layout: final report, parasitics and GDS"
+	$(ECO_LAYOUT_MAKE) do-6_report
+	cp $(ECO_LAYOUT_RESULTS)/6_1_fill.sdc $(ECO_LAYOUT_RESULTS)/6_final.sdc
+	$(ECO_LAYOUT_MAKE) do-gds
+	for view in def gds v sdc spef; do \
+	  cp $(ECO_LAYOUT_RESULTS)/6_final.$$view $(ECO_LAYOUT_FINAL)/final.$$view; \
+	done
+	cp $(ECO_LAYOUT_RESULTS)/scan_chains_eco.txt $(ECO_LAYOUT_FINAL)/scan_chains.txt
+	cp $(ECO_LAYOUT_REPORTS)/eco_cells.txt $(ECO_LAYOUT_REPORTS)/eco_sites.txt $(ECO_LAYOUT_FINAL)/
+	@cat $(ECO_LAYOUT_REPORTS)/eco_sites.txt
+	@head -n 1 $(ECO_LAYOUT_REPORTS)/eco_cells.txt

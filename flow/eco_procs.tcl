@@ -1,0 +1,346 @@
+# ECO database helpers
+
+source [file join [file dirname [info script]] odb_procs.tcl]
+
+set ::eco_cells {}
+set ::eco_nets {}
+
+# Give an instance's name as the netlist spells it, without escapes
+proc plain_name {object} {
+  string map {\\ {}} [$object getName]
+}
+
+# Spell a plain name as the database keeps it, with its brackets escaped
+proc escaped_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+# Index every instance by its plain name, once
+proc index_instances {} {
+  set ::eco_index {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::eco_index [plain_name $inst] $inst
+  }
+}
+
+# Find exactly one instance whose plain name matches a glob pattern
+proc find_instance {pattern} {
+  set names [dict keys $::eco_index $pattern]
+  if {[llength $names] != 1} {
+    utl::error FLW 960 "ECO: [llength $names] instances match $pattern, not one"
+  }
+  dict get $::eco_index [lindex $names 0]
+}
+
+# Find the instances whose plain names match a glob pattern, sorted by name
+proc find_instances {pattern} {
+  lmap name [lsort -dictionary [dict keys $::eco_index $pattern]] {dict get $::eco_index $name}
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 961 "ECO: [plain_name $inst] has no pin $pin"
+  }
+  $iterm getNet
+}
+
+proc note_net {net} {
+  if {$net ne "NULL" && [lsearch -exact $::eco_nets $net] < 0} {
+    lappend ::eco_nets $net
+  }
+}
+
+# Connect a pin to a net, and note both its old and new net for rerouting
+proc eco_connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  note_net $old
+  note_net $net
+
+  # Lift dont_touch for the change, as on the chain's end cells
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {$old ne "NULL"} {
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $old_held
+  }
+  set net_held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $net_held
+  $inst setDoNotTouch $held
+}
+
+proc eco_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  note_net $net
+  return $net
+}
+
+# Place a new cell centred on a point; legalization later moves it to free sites
+proc eco_cell {master_name name point} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 962 "ECO: no cell $master_name"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  lassign $point x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend ::eco_cells $inst
+  dict set ::eco_index [plain_name $inst] $inst
+  return $inst
+}
+
+proc midpoint {args} {
+  set xs {}
+  set ys {}
+  foreach point $args {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
+proc pin_center {inst pin} {
+  set box [[$inst findITerm $pin] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Trace a clock net up to its port, and give none if a clock gate lies on the way
+proc ungated_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs [signal_inputs $inst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Hang a new flop on the clock leaf of a neighbouring register, which must be ungated
+proc join_clock_leaf {flop neighbour} {
+  set leaf [pin_net $neighbour CLK]
+  set port [ungated_port $leaf]
+  if {$port eq ""} {
+    utl::error FLW 963 "ECO: the clock leaf [$leaf getName] of [plain_name $neighbour] is gated or has no port"
+  }
+  eco_connect $flop CLK $leaf
+  puts "ECO: [plain_name $flop] on leaf [$leaf getName] of $port, beside [plain_name $neighbour]"
+}
+
+# scan chain listing
+
+proc read_chains {path} {
+  set ::eco_chains {}
+  set listing [open $path]
+  while {[gets $listing line] >= 0} {
+    lassign $line number position clock name first_stage
+    dict lappend ::eco_chains $number [list $clock $name $first_stage]
+  }
+  close $listing
+}
+
+proc write_chains {path} {
+  set listing [open $path w]
+  dict for {number members} $::eco_chains {
+    set position 0
+    foreach member $members {
+      lassign $member clock name first_stage
+      puts $listing [list $number $position $clock $name $first_stage]
+      incr position
+    }
+  }
+  close $listing
+}
+
+# Thread new flops into a chain right after a neighbour. A scan flop gives
+# only QN, so an odd number of flops gets an inverter behind the last one to
+# keep the chain's parity, and its end inverter stays right.
+proc join_scan_chain {flops neighbour inverter_master} {
+  set neighbour_name [$neighbour getName]
+  set found ""
+  dict for {number members} $::eco_chains {
+    set index [lsearch -exact -index 1 $members $neighbour_name]
+    if {$index >= 0} {
+      set found $number
+      break
+    }
+  }
+  if {$found eq ""} {
+    utl::error FLW 964 "ECO: [plain_name $neighbour] is on no scan chain"
+  }
+  set clock [lindex $members $index 0]
+
+  # Find what the neighbour's QN feeds along the chain: the next flop's SI,
+  # or the chain's end cell
+  set chain_net [pin_net $neighbour QN]
+  if {$index + 1 < [llength $members]} {
+    set next [[ord::get_db_block] findInst [lindex $members [expr {$index + 1}] 1]]
+    set next_pin SI
+  } else {
+    set next [[ord::get_db_block] findInst "scan_out_inverter_$found"]
+    if {$next eq "NULL"} {
+      set next [[ord::get_db_block] findInst "scan_out_gate_$found"]
+    }
+    set next_pin A
+  }
+
+  # Walk back from there through any hold buffers to the pin on the
+  # neighbour's QN net that carries the chain on
+  set load [$next findITerm $next_pin]
+  while {[$load getNet] ne $chain_net} {
+    set driver [driver_of [$load getNet]]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 965 "ECO: [plain_name $next] does not follow [plain_name $neighbour] in chain $found"
+    }
+    set load [lindex [signal_inputs [$driver getInst]] 0]
+  }
+
+  # Rewire neighbour QN -> SI ... QN of each new flop, then on to the next
+  set net $chain_net
+  set entries {}
+  foreach flop $flops {
+    eco_connect $flop SI $net
+    set net [output_net_of $flop QN]
+    lappend entries [list $clock [$flop getName] 0]
+  }
+  if {[llength $flops] % 2} {
+    set last [lindex $flops end]
+    set inverter [eco_cell $inverter_master "[cell_name $last]_scan_inverter" [pin_center $last QN]]
+    eco_connect $inverter A $net
+    set net [eco_net "[$inverter getName]_net"]
+    eco_connect $inverter Y $net
+  }
+  eco_connect [$load getInst] [[$load getMTerm] getName] $net
+  dict set ::eco_chains $found [linsert $members [expr {$index + 1}] {*}$entries]
+  puts "ECO: [join [lmap flop $flops {plain_name $flop}] {, }] join scan chain $found after\
+    [plain_name $neighbour][expr {[llength $flops] % 2 ? ", with an inverter" : ""}]"
+}
+
+# Turn a hierarchical name into one for a new cell or net
+proc cell_name {inst} {
+  string trim [regsub -all {[^A-Za-z0-9]+} [plain_name $inst] _] _
+}
+
+# Give an output pin a net of its own if it has none
+proc output_net_of {inst pin} {
+  set net [pin_net $inst $pin]
+  if {$net eq "NULL"} {
+    set net [eco_net "[cell_name $inst]_$pin"]
+    eco_connect $inst $pin $net
+  }
+  return $net
+}
+
+# signals
+
+# List the nets that carry a signal through buffers and inverters, each as
+# {net inverted}, starting from a net that carries it inverted or not.
+# Cells under dont_touch, such as the scan chains' end inverters, are left out.
+proc signal_nets {net inverted} {
+  set found [list [list $net $inverted]]
+  set pending $found
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst isDoNotTouch]
+          || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [driven_net $inst]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set flip [string match INV* [[$inst getMaster] getName]]
+      set entry [list $output [expr {$inverted ^ $flip}]]
+      lappend found $entry
+      lappend pending $entry
+    }
+  }
+  return $found
+}
+
+proc net_point {net} {
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    return [center [$driver getInst]]
+  }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Give the net nearest a point that carries a signal in the wanted sense
+# (inverted 1 for its complement). If none does, add an inverter there,
+# fed from the nearest net of the other sense.
+proc signal_at {net inverted want point {name ""}} {
+  lassign $point x y
+  set best(0) ""
+  set best(1) ""
+  set distance(0) 1e18
+  set distance(1) 1e18
+  foreach entry [signal_nets $net $inverted] {
+    lassign $entry candidate sense
+    lassign [net_point $candidate] cx cy
+    set length [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$length < $distance($sense)} {
+      set best($sense) $candidate
+      set distance($sense) $length
+    }
+  }
+  if {$best($want) ne ""} {
+    return $best($want)
+  }
+  if {$name eq ""} {
+    set name "eco_[string trim [regsub -all {[^A-Za-z0-9]+} [$net getName] _] _]_inverted"
+  }
+  eco_gate INVx2_ASAP7_75t_L $name $point [list A $best([expr {!$want}])]
+}
+
+# Give a register's value, or its complement, near a point
+proc register_at {inst want point} {
+  signal_at [output_net_of $inst QN] 1 $want $point "eco_[cell_name $inst]_[expr {$want ? "inverted" : "value"}]"
+}
+
+# Give a port's signal, or its complement, near a point
+proc port_at {name want point} {
+  signal_at [[[ord::get_db_block] findBTerm $name] getNet] 0 $want $point \
+    "eco_[string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]_inverted"
+}
+
+# Add a gate near a point, wire its inputs and give its output a new net
+proc eco_gate {master name point inputs} {
+  set inst [eco_cell $master $name $point]
+  foreach {pin net} $inputs {
+    eco_connect $inst $pin $net
+  }
+  set output [eco_net ${name}_y]
+  eco_connect $inst Y $output
+  return $output
+}
+
+# Add a scan flop beside a neighbouring register: on its clock leaf, with
+# its scan enable, and with an output net of its own
+proc eco_flop {name neighbour} {
+  set flop [eco_cell SDFHx1_ASAP7_75t_L [escaped_name $name] [center $neighbour]]
+  join_clock_leaf $flop $neighbour
+  eco_connect $flop SE [pin_net $neighbour SE]
+  output_net_of $flop QN
+  return $flop
+}

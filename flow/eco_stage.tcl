@@ -1,0 +1,206 @@
+# ECO stage on the routed base
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] eco_sites.tcl]
+
+# Read the routed base at both corners
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_LAYOUT_BASE)/6_final.odb
+read_sdc $::env(ECO_LAYOUT_BASE)/6_final.sdc
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+index_instances
+puts "ECO: base [file normalize $::env(ECO_LAYOUT_BASE)/6_final.odb], [llength [$block getInsts]] instances"
+
+# Measure the free sites beside the places of the change before anything moves
+set ::eco_anchors {}
+if {$::env(ECO_PLACES) ne ""} {
+  source $::env(ECO_PLACES)
+}
+set window $::env(ECO_SITE_WINDOW)
+measure_free_sites $::eco_anchors $window $::env(REPORTS_DIR)/eco_sites.txt
+
+# Keep every cell's master and place to count the changes, and the
+# base's own filler masters to fill again with
+set before {}
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set fillers $master 1
+  } else {
+    dict set before [$inst getName] [list $master [$inst getLocation] [$inst getOrient]]
+  }
+}
+
+# Take out the fillers and open an incremental route
+read_chains $::env(ECO_LAYOUT_BASE)/scan_chains_ordered.txt
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# Apply the edit
+if {$::env(ECO_EDIT) ne ""} {
+  puts "ECO: edit [file tail $::env(ECO_EDIT)]"
+  source $::env(ECO_EDIT)
+} else {
+  puts "ECO: no edit"
+}
+puts "ECO: [llength $::eco_cells] new cells, [llength $::eco_nets] nets touched"
+
+# Legalize the new cells alone. Every other cell is locked meanwhile and
+# put back to PLACED afterwards, so the base placement stays as it was.
+set new_cells {}
+foreach inst $::eco_cells {
+  dict set new_cells $inst 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Reroute the touched nets from scratch
+set cleared 0
+foreach net $::eco_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "ECO: wires of $cleared nets taken up"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 970 "ECO: the design has unrouted nets"
+}
+set drc [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $drc]]
+close $drc
+puts "ECO: $violations router violations"
+if {$violations > 0} {
+  utl::error FLW 971 "ECO: $violations router violations, see eco_route_drc.rpt"
+}
+
+# Fill the rows again and join every supply pin
+filler_placement [dict keys $fillers]
+global_connect
+check_placement
+
+# Count added, removed, resized and moved cells against the base
+set added {}
+set resized {}
+set moved {}
+set seen {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set name [$inst getName]
+  dict set seen $name 1
+  if {![dict exists $before $name]} {
+    lappend added $inst
+    continue
+  }
+  lassign [dict get $before $name] master location orient
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend resized $name
+  }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    lappend moved $name
+  }
+}
+set removed {}
+foreach name [dict keys $before] {
+  if {![dict exists $seen $name]} {
+    lappend removed $name
+  }
+}
+
+# Find the anchor whose window holds each new cell, the nearest one
+set half [expr {$window * $dbu / 2.0}]
+set report [open $::env(REPORTS_DIR)/eco_cells.txt w]
+set counts [format "added %d, removed %d, resized %d, moved %d" \
+  [llength $added] [llength $removed] [llength $resized] [llength $moved]]
+puts $report "Cells against the base: $counts"
+puts $report [format "%-52s %-22s %8s %8s  %s" cell master "x (um)" "y (um)" "anchor, distance"]
+set astray {}
+foreach inst $added {
+  lassign [center $inst] x y
+  set nearest ""
+  set nearest_distance 1e18
+  foreach anchor $::eco_anchors {
+    lassign $anchor label point
+    set distance [expr {max(abs([lindex $point 0] - $x), abs([lindex $point 1] - $y))}]
+    if {$distance < $nearest_distance} {
+      set nearest $label
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest_distance > $half} {
+    lappend astray [plain_name $inst]
+  }
+  puts $report [format "%-52s %-22s %8.3f %8.3f  %s, %.1f um" [plain_name $inst] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $nearest [expr {double($nearest_distance) / $dbu}]]
+}
+foreach {kind names} [list removed $removed resized $resized moved $moved] {
+  foreach name $names {
+    puts $report "$kind [string map {\\ {}} $name]"
+  }
+}
+close $report
+puts "ECO: cells against the base: $counts"
+
+# Stop on more cells than the specification allows, or on one outside the measured windows
+set limit $::env(ECO_CELL_LIMIT)
+if {[llength $added] + [llength $moved] > $limit} {
+  utl::error FLW 972 "ECO: [expr {[llength $added] + [llength $moved]}] cells added or moved, over $limit"
+}
+if {[llength $astray] > 0} {
+  utl::error FLW 973 "ECO: [llength $astray] new cells outside the $window um window of every anchor,\
+    such as [lrange $astray 0 2]"
+}
+
+# Time the new cells on extracted wires
+if {[llength $::eco_cells] > 0} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach corner {slow fast} {
+    set worst {}
+    foreach inst $::eco_cells {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set pin [get_pins -quiet [$iterm getName]]
+          set path_min [lindex [find_timing_paths -through $pin -path_delay min -corner $corner] 0]
+          set path_max [lindex [find_timing_paths -through $pin -path_delay max -corner $corner] 0]
+          lappend worst [list [plain_name $inst] \
+            [expr {$path_max eq "" ? "none" : [format %.1f [get_property $path_max slack]]}] \
+            [expr {$path_min eq "" ? "none" : [format %.1f [get_property $path_min slack]]}]]
+        }
+      }
+    }
+    foreach entry $worst {
+      lassign $entry name setup hold
+      puts [format "ECO timing %s: %-56s setup %7s ps, hold %7s ps" $corner $name $setup $hold]
+    }
+  }
+}
+
+# Write the ECO database and the chain listing
+write_chains $::env(RESULTS_DIR)/scan_chains_eco.txt
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
