@@ -9,7 +9,7 @@ ECO_LAYOUT_FINAL = $(ECO_LAYOUT_WORK)/results
 
 # The routed base that the edit starts from, and the edit itself
 ECO_LAYOUT_BASE ?= $(LAYOUT_RESULTS)
-ECO_EDIT ?=
+ECO_EDIT ?= $(LAYOUT_SCRIPTS)/eco_halted.tcl
 ECO_PLACES ?= $(LAYOUT_SCRIPTS)/eco_places.tcl
 
 # Free sites are counted in this square around each anchor, in um, and the stage stops when more cells are
