@@ -1113,6 +1113,29 @@ expects ``CONFIG.HALTED_SERIES`` to read 1. Its runs are listed in
      - ``random_dest``, ``walk_pause``, ``core_reset``, ``reset_host``,
        ``registers`` and ``scaler`` on the ECO revision
 
+The other base runs (``held_write_reset``, ``list_reuse``, ``credit_gaps``
+and ``random``) also pass on the ECO revision with ``make eco-sim
+ECO_SIM_RUNS=...``, but the bench check takes at most twelve runs. With the
+configuration of commit 1e1be56, the sign-off checks gave these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``lock``, ``design``, ``bench``
+     - Pass. 0.9977 events per lane cycle and 11 cycles of latency with no bit
+       set, 0.9977 legs walked per lane cycle with 23.3% of the legs halted
+       (0.7648 events per lane cycle)
+   * - ``coverage``
+     - 100% of 601 lines and of 251 branches
+   * - ``mutants``
+     - 29 of 30 and 19 of 20 caught. The survivors are a lost reset of the
+       retire strobe, which every other reset hides, and an inverted load
+       condition of the held node write address, whose source holds still
+       around the strobe
+
 
 Port timing and sign-off
 ========================
