@@ -818,10 +818,10 @@ message accepted after a host read that follows the write walks the node with
 its new bit 0. Rewriting other fields of a node in use still follows
 Rewriting a list.
 
-To check that no stale halt is left, lift the halts, write 1 to
-``LANE_FLAGS[lane]``, read ``DISPATCHED[lane]``, wait until ``RETIRED[lane]``
-has passed that value as in Rewriting a list, and let traffic walk the lists.
-``HALTED`` then reads 0 unless a walked node still has bit 0 set.
+To check that no stale halt is left, lift the halts, read
+``DISPATCHED[lane]``, wait until ``RETIRED[lane]`` has passed that value as in
+Rewriting a list, write 1 to ``LANE_FLAGS[lane]`` and let traffic walk the
+lists. ``HALTED`` then reads 0 unless a walked node still has bit 0 set.
 
 Requests that meet in the ECO revision
 --------------------------------------

@@ -941,10 +941,11 @@ A fabric reset leaves the flag as it is. Because the clear needs no core
 reset, you can confirm one halt after another without stopping traffic.
 
 To confirm that a halt has been lifted everywhere, clear bit 0 of the halted
-nodes, clear the flag, read ``DISPATCHED[lane]``, wait until ``RETIRED[lane]``
-has passed that value as in the list rewrite rule, and then send traffic over
+nodes, read ``DISPATCHED[lane]``, wait until ``RETIRED[lane]`` has passed that
+value as in the list rewrite rule, clear the flag, and then send traffic over
 the lists. The flag then reads 0 unless a node that the traffic walked still
-has bit 0 set.
+has bit 0 set. The wait keeps a message that still walks an old halt from
+setting the flag after the clear.
 
 Logic added
 -----------
