@@ -243,9 +243,9 @@ in its column, fails the hand-off. Its pins keep their edges and layers, and
 the destinations keep their order along the east edge, but 784 of the 786
 pins stand at other positions than in the table. The flow gives the pin placer
 only an edge, a span and the destination groups, and the table is not an input
-of the flow, so a change of the placement can move every pin. Until each pin
-is placed from the table, a rebuilt layout has to be held to it by this check,
-and the hand-off of such a layout stays failed.
+of the flow, so a change of the placement can move every pin. Until the flow
+places each pin from the table, the hand-off fails whenever a rebuilt layout
+moves a pin.
 
 The ECO revision's views have been built only from two stand-ins, a copy of
 the base layout and the ECO stage run with no edit, and the checks passed on
