@@ -123,8 +123,9 @@ First review
      - minor
      - The event carries no last-leg flag. A fully halted message emits no
        event and still counts as retired.
-     - A bench run on the ECO revision, with the last leg and with all
-       legs halted. Not written yet, because the ECO has not been started
+     - ``test=halt_lists`` on the ECO revision, with a reserved bit at each
+       position of lists of one to three legs, the last leg included, and on
+       every leg, with the retired count read after a fully halted message
    * - R12
      - The first message after a core reset counts as a sequence gap.
      - minor
