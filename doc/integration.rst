@@ -38,9 +38,8 @@ Latency to the first event     11 cycles                 11 + k cycles when the
                                                          first k legs are dropped
 Sign-off                       Passed in the release     Not yet run
                                run ``signoff-3``
-Hand-off views                 Built                     Not yet built, because
-                                                         the ECO layout does not
-                                                         exist yet
+Hand-off views                 Built, see Hand-off       Built, see Hand-off
+                               views                     views
 =============================  ========================  ==========================
 
 With no node bit set, the two revisions send the same events, and both are
@@ -102,11 +101,29 @@ Destinations (520)     ``core_clk``    523.7 ps    382.8 ps    304.5 ps
 Host (86)              ``fabric_clk``  215.0 ps    164.2 ps    136.8 ps
 =====================  ==============  ==========  ==========  ==========
 
-Each port register lies within 8.7 ps of its interface's mean at SS. The ECO
-revision's arrivals are not yet measured, because its layout has not been
-built. Its clock tree is frozen and its added flops join existing leaves, so
-the same figures are expected, but no figure stands for them until
-``make clock-latency`` has run on the ECO layout.
+Each port register lies within 8.7 ps of its interface's mean at SS.
+
+The arrivals follow the layout, so balance the chip to the figures of the
+layout that you take. The base layout of commit c209d22, which fences each
+lane's logic in its column and builds every clock cell in LVT, is not signed
+off yet. Its core port registers are clocked 13 to 26 ps later than in
+``signoff-3`` and its host registers 16 to 18 ps earlier. The ECO layout built
+on it, with 135 cells added, gave these arrivals from ``make clock-latency``,
+within 0.4 ps of its base at every interface and corner.
+
+=====================  ==============  ==========  ==========  ==========
+ECO port registers     Clock           SS          TT          FF
+=====================  ==============  ==========  ==========  ==========
+Ingress (253)          ``core_clk``    542.1 ps    404.9 ps    327.0 ps
+Credits (8)            ``core_clk``    546.8 ps    407.3 ps    327.8 ps
+``dst_link_up`` (1)    ``core_clk``    539.3 ps    403.7 ps    326.5 ps
+Destinations (520)     ``core_clk``    547.8 ps    408.5 ps    329.7 ps
+Host (88)              ``fabric_clk``  198.8 ps    147.3 ps    118.4 ps
+=====================  ==============  ==========  ==========  ==========
+
+Each ECO port register lies within 10.4 ps of its interface's mean at SS.
+The ECO layout is not signed off, so these figures will be measured again on
+the one that is.
 
 Each reset is active low, asynchronous at the port and synchronized inside the
 block. Hold each reset low for at least 32 ``core_clk`` cycles and 8
@@ -238,20 +255,23 @@ TT         461.4 ps
 FF         358.2 ps
 =========  ================
 
-The base layout rebuilt after commit 1bd2ca2, which fences each lane's logic
-in its column, fails the hand-off. Its pins keep their edges and layers, and
-the destinations keep their order along the east edge, but 784 of the 786
-pins stand at other positions than in the table. The flow gives the pin placer
-only an edge, a span and the destination groups, and the table is not an input
-of the flow, so a change of the placement can move every pin. Until the flow
-places each pin from the table, the hand-off fails whenever a rebuilt layout
-moves a pin.
+The base layout of commit c209d22 fails the hand-off. Its pins keep their
+edges and layers, and the destinations keep their order along the east edge,
+but 784 of the 786 pins stand at other positions than in the table. The flow
+gives the pin placer only an edge, a span and the destination groups, and the
+table is not an input of the flow, so a change of the placement can move every
+pin. Until the flow places each pin from the table, the hand-off fails
+whenever a rebuilt layout moves a pin.
 
-The ECO revision's views have been built only from two stand-ins, a copy of
-the base layout and the ECO stage run with no edit, and the checks passed on
-both. On the first, the hand-off failed as it must once its abstract had
-``in_valid`` moved by 0.5 um. The real views and figures follow once the ECO
-layout exists.
+``make handoff-eco`` on the ECO layout built on that base passes every check
+but the pin order, which fails on the same 784 pins. Compared with the pin
+order of its own base, the ECO abstract has all 786 pins in place, so the ECO
+stage itself moves no pin. Its ``dst_valid[0]`` leaves 619.1 ps after the
+clock edge at SS, 455.5 ps at TT and 362.4 ps at FF.
+
+Before the ECO layout existed, its hand-off was tried on a copy of the base
+layout. The checks passed there, and failed as they must once the abstract
+had ``in_valid`` moved by 0.5 um.
 
 Estimates
 =========
