@@ -15,56 +15,6 @@ set inverter INVx2_ASAP7_75t_L
 # The core reset, high while the core domain is in reset
 set core_reset [output_net_of [find_instance u_core_reset_sync.release_sync*] QN]
 
-# lanes
-
-foreach memory [find_instances {g_lane\[*\].u_lane.u_node_ram.u_ram}] {
-  regexp {g_lane\[(\d+)\]} [plain_name $memory] -> lane
-  set prefix "g_lane\\\[$lane\\\].u_lane"
-  set node_valid [find_instance "$prefix.node_valid*"]
-  set read_valid [find_instance "$prefix.read_valid*"]
-  set node_we [find_instance "u_host_regs.node_we\\\[$lane\\\]*"]
-  set here [center $node_valid]
-
-  # Gate the node stage's valid bit with the halted bit
-  set halted_bit [output_net_of $memory {rd_out[0]}]
-  set valid_in [pin_net $node_valid D]
-  set gated [eco_gate $and2 eco_lane${lane}_node_valid $here \
-    [list A $valid_in B [signal_at $halted_bit 0 1 $here eco_lane${lane}_halted_bit_inverted]]]
-  eco_connect $node_valid D $gated
-
-  # Add the sticky flag and its registered clear, on node_valid's leaf
-  set halted_clear [eco_flop "g_lane\[$lane\].u_lane.halted_clear\$_DFF_P_" $node_valid]
-  set halted [eco_flop "g_lane\[$lane\].u_lane.halted\$_DFF_P_" $node_valid]
-  set reset_low [signal_at $core_reset 0 1 $here]
-
-  # Set the flag on a dropped leg and keep it until a clear
-  set kept [eco_gate $ao22 eco_lane${lane}_halted_next $here [list \
-    A1 [register_at $read_valid 0 $here] A2 $halted_bit \
-    B1 [register_at $halted 0 $here] B2 [pin_net $halted_clear QN]]]
-  eco_connect $halted D [eco_gate $and2 eco_lane${lane}_halted_reset $here [list A $kept B $reset_low]]
-
-  # Register the clear strobe at the lane
-  set strobe [eco_flop "u_host_regs.halt_clear\[$lane\]\$_DFF_P_" $node_we]
-  eco_connect $halted_clear D [eco_gate $nor2 eco_lane${lane}_halted_clear $here \
-    [list A [signal_at $core_reset 0 0 $here] B [pin_net $strobe QN]]]
-
-  # Stitch the two flags as a pair after node_valid
-  join_scan_chain [list $halted_clear $halted] $node_valid $inverter
-
-  # Read the flag as bit 0 of LANE_FLAGS (stat_select 3)
-  set status_bit [find_instance "$prefix.stat_rdata\\\[0\\\]*"]
-  set at_status [center $status_bit]
-  set select [lmap bit {0 1 2} {find_instance "$prefix.stat_select\\\[$bit\\\]*"}]
-  set flags_read [eco_gate $and5 eco_lane${lane}_flags_read $at_status [list \
-    A [register_at [lindex $select 0] 0 $at_status] \
-    B [register_at [lindex $select 1] 0 $at_status] \
-    C [register_at [lindex $select 2] 1 $at_status] \
-    D [signal_at $core_reset 0 1 $at_status] \
-    E [register_at $halted 0 $at_status]]]
-  set status_in [pin_net $status_bit D]
-  eco_connect $status_bit D [eco_gate $or2 eco_lane${lane}_flags_bit $at_status [list A $status_in B $flags_read]]
-}
-
 # host registers
 
 set address [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} \
@@ -108,23 +58,89 @@ eco_connect $write_flags D [eco_gate $ao22 eco_host_write_flags $at_ctrl [list \
   A1 $load A2 $flags_write B1 [signal_at $load 0 1 $at_ctrl eco_host_write_load_inverted] B2 [register_at $write_flags 0 $at_ctrl]]]
 join_scan_chain [list $write_flags] $write_ctrl $inverter
 
-# Strobe each lane's clear in the write's strobe cycle (state 1)
+# Strobe each lane's clear in the write's strobe cycle (state 1). The strobes
+# sit with write_ctrl, in pairs on the leaves of the other write target
+# registers, and decode the lane from copies of write_lane of their own, so
+# that the base's write_lane nets keep their load.
 set state [lmap bit {0 1} {find_instance "u_host_regs.state\\\[$bit\\\]*"}]
 set clear [eco_gate $and5 eco_host_clear $at_ctrl [list \
   A [register_at [lindex $state 0] 0 $at_ctrl] B [register_at [lindex $state 1] 1 $at_ctrl] \
   C [register_at $write_flags 0 $at_ctrl] \
   D [register_at [find_instance {u_host_regs.write_data\[0\]*}] 0 $at_ctrl] \
   E [signal_at $core_reset 0 1 $at_ctrl]]]
+foreach bit {0 1 2} {
+  set lane_bit($bit,0) [eco_gate $inverter eco_host_write_lane${bit}_value $at_ctrl \
+    [list A [output_net_of [lindex $write_lane $bit] QN]]]
+  set lane_bit($bit,1) [eco_gate $inverter eco_host_write_lane${bit}_inverted $at_ctrl [list A $lane_bit($bit,0)]]
+}
+set targets [lmap name {write_node write_head write_mult write_node_hi} {find_instance "u_host_regs.$name\$*"}]
+set pair {}
 foreach memory [find_instances {g_lane\[*\].u_lane.u_node_ram.u_ram}] {
   regexp {g_lane\[(\d+)\]} [plain_name $memory] -> lane
-  set strobe [find_instance "u_host_regs.halt_clear\\\[$lane\\\]*"]
-  set at_strobe [center $strobe]
+  set neighbour [lindex $targets [expr {($lane / 2) % [llength $targets]}]]
+  set strobe [eco_flop "u_host_regs.halt_clear\[$lane\]\$_DFF_P_" $neighbour $at_ctrl]
   set inputs [list A $clear]
   foreach bit {0 1 2} pin {B C D} {
-    lappend inputs $pin [register_at [lindex $write_lane $bit] [expr {!(($lane >> $bit) & 1)}] $at_strobe]
+    lappend inputs $pin $lane_bit($bit,[expr {!(($lane >> $bit) & 1)}])
   }
-  eco_connect $strobe D [eco_gate $and4 eco_host_clear_lane$lane $at_strobe $inputs]
-  join_scan_chain [list $strobe] [find_instance "u_host_regs.node_we\\\[$lane\\\]*"] $inverter
+  eco_connect $strobe D [eco_gate $and4 eco_host_clear_lane$lane $at_ctrl $inputs]
+  lappend pair $strobe
+  if {[llength $pair] == 2} {
+    join_scan_chain $pair $neighbour $inverter
+    set pair {}
+  }
+}
+if {[llength $pair] > 0} {
+  join_scan_chain $pair $neighbour $inverter
+}
+
+# lanes
+
+foreach memory [find_instances {g_lane\[*\].u_lane.u_node_ram.u_ram}] {
+  regexp {g_lane\[(\d+)\]} [plain_name $memory] -> lane
+  set prefix "g_lane\\\[$lane\\\].u_lane"
+  set node_valid [find_instance "$prefix.node_valid*"]
+  set read_valid [find_instance "$prefix.read_valid*"]
+  set here [center $node_valid]
+
+  # Gate the node stage's valid bit with the halted bit
+  set halted_bit [output_net_of $memory {rd_out[0]}]
+  set valid_in [pin_net $node_valid D]
+  set gated [eco_gate $and2 eco_lane${lane}_node_valid $here \
+    [list A $valid_in B [signal_at $halted_bit 0 1 $here eco_lane${lane}_halted_bit_inverted]]]
+  eco_connect $node_valid D $gated
+
+  # Add the sticky flag and its registered clear, on node_valid's leaf
+  set halted_clear [eco_flop "g_lane\[$lane\].u_lane.halted_clear\$_DFF_P_" $node_valid]
+  set halted [eco_flop "g_lane\[$lane\].u_lane.halted\$_DFF_P_" $node_valid]
+  set reset_low [signal_at $core_reset 0 1 $here]
+
+  # Set the flag on a dropped leg and keep it until a clear
+  set kept [eco_gate $ao22 eco_lane${lane}_halted_next $here [list \
+    A1 [register_at $read_valid 0 $here] A2 $halted_bit \
+    B1 [register_at $halted 0 $here] B2 [pin_net $halted_clear QN]]]
+  eco_connect $halted D [eco_gate $and2 eco_lane${lane}_halted_reset $here [list A $kept B $reset_low]]
+
+  # Register the clear strobe at the lane
+  set strobe [find_instance "u_host_regs.halt_clear\\\[$lane\\\]*"]
+  eco_connect $halted_clear D [eco_gate $nor2 eco_lane${lane}_halted_clear $here \
+    [list A [signal_at $core_reset 0 0 $here] B [pin_net $strobe QN]]]
+
+  # Stitch the two flags as a pair after node_valid
+  join_scan_chain [list $halted_clear $halted] $node_valid $inverter
+
+  # Read the flag as bit 0 of LANE_FLAGS (stat_select 3)
+  set status_bit [find_instance "$prefix.stat_rdata\\\[0\\\]*"]
+  set at_status [center $status_bit]
+  set select [lmap bit {0 1 2} {find_instance "$prefix.stat_select\\\[$bit\\\]*"}]
+  set flags_read [eco_gate $and5 eco_lane${lane}_flags_read $at_status [list \
+    A [register_at [lindex $select 0] 0 $at_status] \
+    B [register_at [lindex $select 1] 0 $at_status] \
+    C [register_at [lindex $select 2] 1 $at_status] \
+    D [signal_at $core_reset 0 1 $at_status] \
+    E [register_at $halted 0 $at_status]]]
+  set status_in [pin_net $status_bit D]
+  eco_connect $status_bit D [eco_gate $or2 eco_lane${lane}_flags_bit $at_status [list A $status_in B $flags_read]]
 }
 
 # Read CONFIG bit 8, the capability bit, as 1 (read_item 5 outside the lane block)

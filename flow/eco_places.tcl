@@ -11,7 +11,6 @@ foreach memory [find_instances {g_lane\[*\].u_lane.u_node_ram.u_ram}] {
   lappend ::eco_anchors [list "lane $lane node_valid" [center [find_instance "$prefix.node_valid*"]]]
   lappend ::eco_anchors [list "lane $lane rd_out\[0\]" [pin_center $memory {rd_out[0]}]]
   lappend ::eco_anchors [list "lane $lane stat_rdata\[0\]" [center [find_instance "$prefix.stat_rdata\\\[0\\\]*"]]]
-  lappend ::eco_anchors [list "host node_we\[$lane\]" [center [find_instance "u_host_regs.node_we\\\[$lane\\\]*"]]]
 }
 foreach {label pattern} {
   "host write_lane[0]" {u_host_regs.write_lane\[0\]*}

@@ -335,10 +335,13 @@ proc eco_gate {master name point inputs} {
   return $output
 }
 
-# Add a scan flop beside a neighbouring register: on its clock leaf, with
-# its scan enable, and with an output net of its own
-proc eco_flop {name neighbour} {
-  set flop [eco_cell SDFHx1_ASAP7_75t_L [escaped_name $name] [center $neighbour]]
+# Add a scan flop on a neighbouring register's clock leaf, with its scan
+# enable and an output net of its own, beside it or at a given point
+proc eco_flop {name neighbour {point ""}} {
+  if {$point eq ""} {
+    set point [center $neighbour]
+  }
+  set flop [eco_cell SDFHx1_ASAP7_75t_L [escaped_name $name] $point]
   join_clock_leaf $flop $neighbour
   eco_connect $flop SE [pin_net $neighbour SE]
   output_net_of $flop QN

@@ -14,6 +14,7 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
 index_instances
 puts "ECO: base [file normalize $::env(ECO_LAYOUT_BASE)/6_final.odb], [llength [$block getInsts]] instances"
 
@@ -24,6 +25,24 @@ if {$::env(ECO_PLACES) ne ""} {
 }
 set window $::env(ECO_SITE_WINDOW)
 measure_free_sites $::eco_anchors $window $::env(REPORTS_DIR)/eco_sites.txt
+
+# Time the base on its extracted wires, to compare at the end
+set corners [lmap corner [sta::corners] {$corner name}]
+proc time_layout {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  set figures {}
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+  foreach corner $::corners {
+    dict set figures $corner [list [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner]]
+  }
+  return $figures
+}
+set base_timing [time_layout $::env(RESULTS_DIR)/eco_base.spef]
 
 # Keep every cell's master and place to count the changes, and the
 # base's own filler masters to fill again with
@@ -85,17 +104,17 @@ foreach net $::eco_nets {
 puts "ECO: wires of $cleared nets taken up"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 970 "ECO: the design has unrouted nets"
 }
-set drc [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $drc]]
 close $drc
 puts "ECO: $violations router violations"
 if {$violations > 0} {
-  utl::error FLW 971 "ECO: $violations router violations, see eco_route_drc.rpt"
+  utl::error FLW 971 "ECO: $violations router violations, see 5_route_drc.rpt"
 }
 
 # Fill the rows again and join every supply pin
@@ -177,28 +196,40 @@ if {[llength $astray] > 0} {
     such as [lrange $astray 0 2]"
 }
 
-# Time the new cells on extracted wires
-if {[llength $::eco_cells] > 0} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  foreach corner {slow fast} {
-    set worst {}
-    foreach inst $::eco_cells {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          set pin [get_pins -quiet [$iterm getName]]
-          set path_min [lindex [find_timing_paths -through $pin -path_delay min -corner $corner] 0]
-          set path_max [lindex [find_timing_paths -through $pin -path_delay max -corner $corner] 0]
-          lappend worst [list [plain_name $inst] \
-            [expr {$path_max eq "" ? "none" : [format %.1f [get_property $path_max slack]]}] \
-            [expr {$path_min eq "" ? "none" : [format %.1f [get_property $path_min slack]]}]]
-        }
+# Time the ECO on its extracted wires, the whole design and each new cell
+set eco_timing [time_layout $::env(RESULTS_DIR)/eco_edit.spef]
+set report [open $::env(REPORTS_DIR)/eco_timing.txt w]
+puts $report [format "%-8s %-24s %12s %12s" corner figure base ECO]
+foreach corner $corners {
+  foreach label {"worst setup slack" "setup TNS" "worst hold slack"} base [dict get $base_timing $corner] \
+    eco [dict get $eco_timing $corner] {
+    puts $report [format "%-8s %-24s %12.1f %12.1f" $corner $label $base $eco]
+  }
+}
+puts $report ""
+puts $report [format "%-8s %-52s %10s %10s" corner "new cell" setup hold]
+foreach corner $corners {
+  foreach inst $::eco_cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
       }
-    }
-    foreach entry $worst {
-      lassign $entry name setup hold
-      puts [format "ECO timing %s: %-56s setup %7s ps, hold %7s ps" $corner $name $setup $hold]
+      set pin [get_pins [$iterm getName]]
+      set slacks {}
+      foreach check {max min} {
+        set path [lindex [find_timing_paths -through $pin -path_delay $check -corner $corner] 0]
+        lappend slacks [expr {$path eq "" ? "untimed" : [format %.1f [get_property $path slack]]}]
+      }
+      puts $report [format "%-8s %-52s %10s %10s" $corner [plain_name $inst] {*}$slacks]
     }
   }
+}
+close $report
+foreach corner $corners {
+  lassign [dict get $base_timing $corner] base_setup base_tns base_hold
+  lassign [dict get $eco_timing $corner] setup tns hold
+  puts [format "ECO timing %s: worst setup %.1f ps (base %.1f), TNS %.1f (base %.1f), worst hold %.1f ps (base %.1f)" \
+    $corner $setup $base_setup $tns $base_tns $hold $base_hold]
 }
 
 # Write the ECO database and the chain listing
