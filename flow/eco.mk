@@ -67,3 +67,31 @@ eco-layout-run:
 	cp $(ECO_LAYOUT_REPORTS)/eco_cells.txt $(ECO_LAYOUT_REPORTS)/eco_sites.txt $(ECO_LAYOUT_FINAL)/
 	@cat $(ECO_LAYOUT_REPORTS)/eco_sites.txt
 	@head -n 1 $(ECO_LAYOUT_REPORTS)/eco_cells.txt
+
+# Hold the ECO layout to the flow's own gates, as the base
+.PHONY: eco-layout-gate eco-layout-equiv eco-own-checks
+
+eco-layout-gate: eco-layout
+	$(ECO_LAYOUT_MAKE) GATE_PENDING=$(CURDIR)/signoff/pending GATE_SDC=$(abspath $(LAYOUT_SDC)) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=gate run
+
+# equivalence of the ECO layout's netlist to the patched RTL, with the patched synthesis as hints
+ECO_CHECKS_DIR ?= $(CURDIR)/build/eco/checks
+
+eco-layout-equiv: eco-layout eco-synth
+	$(call run_equivalence,$(ECO_LAYOUT_FINAL)/final.v,$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_CHECKS_DIR)/eqcheck-layout)
+
+# The project's own checks on the ECO layout. The flow's own targets read the ECO variant's results through
+# these settings.
+ECO_LAYOUT_VIEW = LAYOUT_WORK=$(ECO_LAYOUT_WORK) LAYOUT_RESULTS=$(ECO_LAYOUT_RESULTS) \
+  LAYOUT_REPORTS=$(ECO_LAYOUT_REPORTS) LAYOUT_LOGS=$(ECO_LAYOUT_LOGS) LAYOUT_THREADS=$(ECO_LAYOUT_THREADS) FLOW_VARIANT=eco
+
+eco-own-checks: eco-layout eco-source
+	status=0; \
+	$(MAKE) --no-print-directory layout-check $(ECO_LAYOUT_VIEW) LAYOUT_CHECK_DEF=$(ECO_LAYOUT_FINAL)/final.def || status=1; \
+	scripts/vt_share.tcl $(ECO_LAYOUT_FINAL)/final.def || status=1; \
+	$(MAKE) --no-print-directory reset-x CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_RTL="$(ECO_RTL_FILES)" \
+	  RESET_X_NETLIST=$(ECO_LAYOUT_FINAL)/final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_NETLIST=$(ECO_LAYOUT_FINAL)/final.v || status=1; \
+	$(MAKE) --no-print-directory clock-latency $(ECO_LAYOUT_VIEW) || status=1; \
+	test $$status = 0
