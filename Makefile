@@ -137,7 +137,7 @@ layout-gate: layout
 	$(LAYOUT_MAKE) OPENROAD_EXE=$(LAYOUT_EXE) GATE_PENDING=$(CURDIR)/signoff/pending GATE_SDC=$(CURDIR)/$(FUNC_SDC) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=gate run
 
-# the project's own checks on the final layout
+# the project's own checks on the final layout of both revisions
 own-checks: layout
 	status=0; \
 	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(abspath $(FINAL_DEF)) || status=1; \
@@ -145,17 +145,23 @@ own-checks: layout
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-latency || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	test $$status = 0
 
-# every stage from a clean checkout, the whole sign-off run and the own checks
+# every stage of both revisions from a clean checkout, a whole sign-off run of each and the own checks
 # A release run adds --record to SIGNOFF_FLAGS, and runs/signoff.csv is committed from it.
 SIGNOFF_FLAGS ?= -j 4
 
-signoff: layout
+ECO_SIGNOFF_CONFIG := signoff/margilan_sxe_eco.toml
+
+# The two whole runs go one after the other, since each takes most of the machine's memory.
+signoff: layout eco-layout eco-synth
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/margilan_sxe || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/margilan_sxe_eco || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(call run_equivalence,$(FINAL_NETLIST)) || status=1; \
+	$(MAKE) --no-print-directory eco-layout-equiv || status=1; \
 	test $$status = 0
 
 # ECO revision
@@ -271,8 +277,12 @@ ci:
 	$(MAKE) --no-print-directory layout-gate
 	@echo "ci: early sign-off on the placed layout"
 	$(MAKE) --no-print-directory signoff-early
-	@echo "ci: floorplan, Vt, four-state reset and scan shift checks"
+	@echo "ci: ECO stage on the routed base, held to the flow's gates"
+	$(MAKE) --no-print-directory eco-layout-gate
+	@echo "ci: floorplan, Vt, four-state reset and scan shift checks of both revisions"
 	$(MAKE) --no-print-directory own-checks
 	@echo "ci: equivalence of the routed netlist"
 	$(call run_equivalence,$(FINAL_NETLIST))
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: equivalence of the ECO netlist to the patched RTL"
+	$(MAKE) --no-print-directory eco-layout-equiv
+	@echo "ci: 7 passed, 0 failed"
