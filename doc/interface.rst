@@ -785,7 +785,7 @@ Registers
    * - 0x13014
      - CONFIG
      - R
-     - ``LANES``
+     - ``LANES | 0x100`` (0x108 with 8 lanes)
      - Bits 3:0, the lane count. Bit 8 HALTED_SERIES, 1 in the ECO revision
        and 0 in the base revision
    * - 0x13110 + lane x 0x20
@@ -801,10 +801,13 @@ leaves it as it is. A write of ``LANE_FLAGS`` is answered OKAY in the ECO
 revision and ERROR in the base revision. The other ERROR rules are unchanged.
 
 A clear is a posted write. It takes effect once it has crossed the bridge,
-and a read that follows it on the bus returns the value after the clear. A read of ``LANE_FLAGS`` returns
-the flag of one cycle between its address phase and its response, so a leg
-dropped in that time may or may not be seen. A leg dropped before the read's
-address phase is seen.
+and a read that follows it on the bus returns the value after the clear. A
+read of ``LANE_FLAGS`` returns the flag of one cycle between its address phase
+and its response, so a leg dropped in that time may or may not be seen. A leg
+dropped before the read's address phase is seen, unless a clear of the flag
+comes before the read on the bus and the leg dropped after that clear's
+address phase. Such a leg may or may not be seen, because the clear takes
+effect at a time that the bus does not show.
 
 Changing a halt in traffic
 --------------------------
@@ -814,14 +817,15 @@ halt a series or to lift a halt. Keep the other 38 bits of the word as they
 are (write ``NODE_HI`` first if it holds another value). Such a write applies
 to every node read after it reaches the core. For a message accepted before
 the write, the leg may be sent or not, and either outcome is correct. Every
-message accepted after a host read that follows the write walks the node with
-its new bit 0. Rewriting other fields of a node in use still follows
-Rewriting a list.
+message accepted after the response to a host read that follows the write on
+the bus walks the node with its new bit 0. Rewriting other fields of a node
+in use still follows Rewriting a list.
 
 To check that no stale halt is left, lift the halts, read
-``DISPATCHED[lane]``, wait until ``RETIRED[lane]`` has passed that value as in
-Rewriting a list, write 1 to ``LANE_FLAGS[lane]`` and let traffic walk the
-lists. ``HALTED`` then reads 0 unless a walked node still has bit 0 set.
+``DISPATCHED[lane]`` as D, wait until ``RETIRED[lane]`` has reached that value
+(RETIRED - D >= 0, in signed 32-bit arithmetic), write 1 to
+``LANE_FLAGS[lane]`` and let traffic walk the lists. ``HALTED`` then reads 0
+unless a walked node still has bit 0 set.
 
 Requests that meet in the ECO revision
 --------------------------------------
@@ -836,7 +840,8 @@ Requests that meet in the ECO revision
        takes effect
      - The flag stays set
    * - Status read of ``LANE_FLAGS`` and a dropped leg
-     - The read returns 0 or 1. The order is free
+     - The read returns 1 if the flag was already set, as given in Registers,
+       and otherwise 0 or 1. The order is free
    * - Node write that changes only bit 0, and messages in flight that walk
        the node
      - As given in Changing a halt in traffic
