@@ -848,14 +848,13 @@ bit in ``LANE_FLAGS``. The base revision provides for it as follows.
 * The event carries no last-leg flag, so dropping the last leg of a list needs
   no repair. A message whose legs are all dropped emits no event and is still
   counted as retired.
-* Each lane column keeps free sites beside its node stage and beside the status
-  read path.
+* No sites are reserved for the ECO. The free sites beside each lane's node
+  stage and beside the status read path are measured on the routed base
+  before the ECO changes it, as given in Room in the layout.
 
-The ECO needs about six cells per lane (the gate, the sticky flop and its set
-logic, and the status bit) and a few in the status path, about 60 in all, well
-within the 300 cells that the specification allows. The new flops join
-existing clock leaves and scan chains. The revision itself is specified in
-the next section.
+The cells that the ECO needs are counted in Cell count, in the next section,
+which specifies the revision itself. The new flops join existing clock leaves
+and scan chains.
 
 
 Halted-series ECO revision
@@ -866,7 +865,8 @@ halted-series function added by a script on the routed base database, and it
 is proved equivalent to the base RTL with the ECO's RTL patch applied. Software
 tells the revisions apart by ``CONFIG.HALTED_SERIES``, which reads 1 in the ECO
 revision and 0 in the base revision. The margilan-sxe Interface Specification
-gives the register and port behaviour of both.
+gives the register and port behaviour of both. Where the flag's clear places
+its cells is an open item of this revision, as given in Room in the layout.
 
 Dropped legs
 ------------
@@ -891,8 +891,15 @@ Latency and figures
 
 A message whose first k legs are dropped launches its first event 11 + k
 cycles after it is accepted on an idle block. A message whose legs are all
-dropped has no first event and no latency. The limit of 14 cycles is measured
-as in the base revision, on the sustained workload with no bit set.
+dropped has no first event and no latency. With four or more leading halted
+legs the first event leaves after more than 14 cycles.
+
+The limit of 14 cycles is read as a limit on the pipeline's depth. It is
+measured as in the base revision, on the sustained workload with no bit set,
+as the locked figure is. For a message with k leading halted legs, the latency
+less k must be at most 14, and that is what is checked. This reading is an
+interpretation of the specification's latency limit, because the limit does
+not say how dropped legs count.
 
 The sustained workload with no bit set must give the same figures as in the
 base revision. A second workload, in which about one leg in four is halted and
@@ -926,9 +933,10 @@ The host may rewrite bit 0 of a node that messages in flight will walk. A node
 write that changes only bit 0 is allowed on a node in use. It applies to the
 node reads that follow the write's arrival in the core. A message dispatched
 before then may emit or drop that leg, and either outcome is correct. Every
-message accepted after a host read that follows the write walks the node with
-its new bit 0. A write that changes other fields of a node in use follows the
-list rewrite rule of the interface specification, as in the base revision.
+message accepted after the response to a host read that follows the write on
+the bus walks the node with its new bit 0. A write that changes other fields of
+a node in use follows the list rewrite rule of the interface specification, as
+in the base revision.
 
 Sticky flag
 -----------
@@ -941,11 +949,11 @@ A fabric reset leaves the flag as it is. Because the clear needs no core
 reset, you can confirm one halt after another without stopping traffic.
 
 To confirm that a halt has been lifted everywhere, clear bit 0 of the halted
-nodes, read ``DISPATCHED[lane]``, wait until ``RETIRED[lane]`` has passed that
-value as in the list rewrite rule, clear the flag, and then send traffic over
-the lists. The flag then reads 0 unless a node that the traffic walked still
-has bit 0 set. The wait keeps a message that still walks an old halt from
-setting the flag after the clear.
+nodes, read ``DISPATCHED[lane]`` as D, wait until ``RETIRED[lane]`` has reached
+that value (RETIRED - D >= 0, in signed 32-bit arithmetic), clear the flag, and
+then send traffic over the lists. The flag then reads 0 unless a node that
+the traffic walked still has bit 0 set. The wait keeps a message that still
+walks an old halt from setting the flag after the clear.
 
 Logic added
 -----------
@@ -1028,10 +1036,34 @@ have free sites for them.
    * - Beside each lane's ``stat_rdata[0]`` flop
      - One or two gates for the flag's bit in the status word, per lane
    * - Central band, at ``sxe_host_regs``
-     - Nine flops and about thirty gates for the clear strobes, the lane
-       decode and ``CONFIG`` bit 8
+     - Nine flops (``write_flags`` and ``halt_clear[7:0]``) and about thirty
+       gates for the clear strobes, the lane decode and ``CONFIG`` bit 8, 38
+       cells in all
    * - Central band, at ``sxe_host_ahb``
-     - About three gates for the write decode of ``LANE_FLAGS``
+     - Two gates in the write decode, which answer a ``LANE_FLAGS`` write with
+       OKAY
+
+The specification's ECO limits allow new cells only in the lane logic beside
+the node memories and in the status read path. The last two rows are in the
+central band, and this revision reads them as part of the status read path.
+``sxe_host_regs`` carries the status read path from the lanes to the bus, and
+the two gates in ``sxe_host_ahb`` decode the response to that same register.
+The write-one-to-clear that needs these cells is kept, because the flag must
+be cleared without a core reset (item E3 in the Halted-series ECO section of
+the design review). Clear-on-read was not taken, because no register clears
+on read.
+This reading is an interpretation of the ECO limits that the owner of the
+requirements must accept. Until it is accepted, it is an open item of the ECO
+revision.
+
+No sites are set aside for the ECO. Before it changes anything, the ECO layout
+stage measures the free sites (those under filler and decap cells) on the
+routed base in a 10 um square around each place of the change. These are each
+lane's ``node_valid`` flop, ``rd_out[0]`` pin and ``stat_rdata[0]`` flop, and
+in the central band the ``write_lane[0]`` and ``write_ctrl`` flops of
+``sxe_host_regs``, the bridge's ``core_rdata_held[8]`` and the AHB slave's
+``state[2]``. The stage stops if a new cell lands outside every square. The
+figures are recorded in ``runs/`` with the ECO layout run that measured them.
 
 Cell count
 ----------
@@ -1073,8 +1105,14 @@ and two or three cells in the status bit's mux.
 
 The ECO therefore needs well under half of the 300 cells that the
 specification allows, before the buffers and moved cells that the layout
-script adds. The layout's own count of added and moved cells is the figure
-that the limit applies to.
+script adds. The limit applies to the layout, not to these figures. Added and
+moved cells are counted as the sign-off command's ``[frozen]`` check counts
+them against the routed base layout, and the limit of 300 applies to the sum
+of its figures ``cells_added`` and ``cells_moved``. Its ``cells_removed`` and
+``cells_resized`` are reported but not counted against the limit. Before
+sign-off, the ECO layout stage counts added and moved cells against the same
+base by instance name, place and orientation, with filler cells left out, and
+stops above 300. The layout's figure is recorded in ``runs/`` with its run.
 
 Bench runs
 ----------
