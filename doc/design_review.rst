@@ -330,3 +330,123 @@ section on the ECO revision and in the interface specification.
        ECO relies on them.
      - The ECO layout's placement report and its count of added and moved
        cells
+
+Halted-series ECO, second review
+--------------------------------
+
+Once the ECO's patches and bench were written, its specification was reviewed
+a second time against the requirements' ECO section, in the same way. The
+fixes are in the specification's sections Halted-series ECO provisions and
+Halted-series ECO revision, and in the interface specification's section
+Halted-series ECO revision. F1 is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 32 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The ECO limits allow cells only in the lane logic beside the node
+       memories and in the status read path. The flag's write-one-to-clear
+       puts 38 cells in ``sxe_host_regs`` in the central band (nine flops,
+       ``write_flags`` and ``halt_clear[7:0]``, and the lane decode), and two
+       gates in the write decode of ``sxe_host_ahb``, which answer a
+       ``LANE_FLAGS`` write with OKAY.
+     - high
+     - The write-one-to-clear stays, because E3 needs a clear without a core
+       reset and no register clears on read. The specification reads
+       ``sxe_host_regs``, which carries the status read path from the lanes
+       to the bus, and the AHB slave's response decode for that register as
+       part of the status read path, and gives the cells and their place.
+       Open: interpretation to be accepted by the owner of the requirements.
+     - Not covered by a test, because it is a reading of the limits. The ECO
+       layout stage lists each new cell with its place and stops on one
+       outside the measured squares
+   * - F2
+     - No room is set aside in the central band for the cells of F1.
+     - medium
+     - The ECO layout stage measures the free sites beside the cells of
+       ``sxe_host_regs``, the bridge and the AHB slave on the routed base
+       before it changes anything. The figures are recorded in ``runs/``
+       with their run.
+     - Not covered by a test, because it is a layout figure. The ECO layout
+       stage's free-site report gives it
+   * - F3
+     - A clear is posted, so a leg dropped after the clear's address phase
+       and before a following read's address phase can be cleared before the
+       read. The interface said that such a leg is seen.
+     - medium
+     - The interface gives the exception: such a leg may or may not be
+       seen. A read of the flag returns 1 if the flag was already set, and
+       otherwise 0 or 1. The model's ``flag_unsure`` leaves such a read
+       unchecked.
+     - ``test=halt_flags``, which sweeps a drop across a clear and checks
+       that the outcomes go from 0 to 1 once, and ``test=halt_random``, with
+       clears and flag reads in traffic
+   * - F4
+     - A message accepted after a host read's address phase but before its
+       response can be dispatched before the node write ahead of the read
+       reaches the core. The rule said that it walks the new bit 0.
+     - low
+     - Both documents say "accepted after the response to a host read that
+       follows the write on the bus".
+     - ``test=halt_traffic``, which sends six messages after the response
+       to a read that follows the halt write and checks their legs exactly
+   * - F5
+     - "Wait until RETIRED has passed that value" reads as RETIRED greater
+       than D, and says nothing of the 32-bit wrap.
+     - low
+     - Both documents say "has reached that value (RETIRED - D >= 0, in
+       signed 32-bit arithmetic)", as in the list rewrite rule.
+     - Not covered by a test. ``test=halt_traffic`` clears the flags only at
+       idle, where the wait is already met. ``test=list_reuse`` uses the
+       signed comparison, but far from the wrap, and is not among the ECO
+       revision's bench runs
+   * - F6
+     - With k leading halted legs the latency is 11 + k cycles, over the
+       14-cycle limit when k is 4 or more.
+     - low
+     - The 14-cycle limit is read as a limit on the pipeline's depth,
+       measured on the sustained workload with no bit set, as the locked
+       figure is. With halted legs, the latency less k must be at most 14.
+       The specification marks this as an interpretation.
+     - ``test=workload`` (11 cycles with no bit set) and
+       ``test=halt_lists``, which checks 11 + k exactly for k from 0 to 3.
+       No run has four or more leading halted legs before an emitted leg
+   * - F7
+     - The provisions estimate about 60 cells and the revision's Cell count
+       about 120.
+     - low
+     - The provisions point to Cell count instead of giving a figure.
+     - Not covered by a test, because it is a change of the text
+   * - F8
+     - The limit of 300 cells added or moved has no rule for counting a
+       moved cell.
+     - low
+     - Added and moved cells are counted as the sign-off command's
+       ``[frozen]`` check counts them against the routed base layout, and
+       the limit applies to ``cells_added`` plus ``cells_moved``. The
+       layout's figure is recorded in ``runs/`` with its run.
+     - Not covered by a bench run. The ``[frozen]`` figures of the ECO
+       revision's sign-off and the ECO layout stage's own count, which
+       stops above 300
+   * - F9
+     - The ECO register table gives ``CONFIG``'s reset value as ``LANES``,
+       although bit 8 reads 1 in the ECO revision.
+     - low
+     - ``LANES | 0x100`` (0x108 with 8 lanes).
+     - Every ECO bench run reads ``CONFIG`` and checks bit 8 and the unused
+       bits, and ``test=reset_host`` compares ``CONFIG`` across resets
+   * - F10
+     - The ECO changes the architecture beyond the requirements' ECO change.
+       It adds clear strobes from the host registers to the lanes, makes
+       ``LANE_FLAGS`` writable and adds ``CONFIG`` bit 8.
+     - low
+     - None beyond F1. The clear path is the fix of E3 and the capability
+       bit the fix of E5. F1 covers where their cells stand.
+     - ``test=halt_flags`` for the clear, and every bench run of either
+       revision for ``CONFIG`` bit 8
