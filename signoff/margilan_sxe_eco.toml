@@ -3,6 +3,34 @@ include = "signoff/margilan_sxe.limits.toml"
 name = "margilan_sxe-eco"
 design = "build/eco/src/design.json"
 
+# the ECO layout and the base it starts from; -D eco_layout=FOLDER judges another run
+[vars]
+eco_layout = "build/eco/flow/results"
+base_layout = "build/flow/results"
+
+[files]
+synth = "build/eco/synth/margilan_sxe.synth.v"
+def = "$eco_layout/final.def"
+gds = "$eco_layout/final.gds"
+
+# The ECO is a script on the base revision's routed layout, which keeps its
+# ports, pins, pin order, outline, clock tree and placement. The clock tree's
+# only change is the new flops on existing leaves: each lane's halted and
+# halted_clear on node_valid's leaf, halt_clear on its lane's node_we leaf and
+# write_flags on write_ctrl's leaf. No base cell moves.
+[frozen]
+start = "$base_layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["g_lane[*].u_lane.halted$_DFF_P_", "g_lane[*].u_lane.halted_clear$_DFF_P_",
+          "u_host_regs.halt_clear[*]$_DFF_P_", "u_host_regs.write_flags$_DFFE_PP_"]
+reason = "the ECO's new flops join existing clock leaves of the tree, as the specification's ECO limits ask"
+
+# the specification's ECO limit: at most 300 cells added or moved
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 300
+
 # walk rate of the halted-leg workload
 [[goal]]
 figure = "bench_legs_walked_per_lane_cycle"
