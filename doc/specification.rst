@@ -714,13 +714,30 @@ Pins
      - M5
      - Any
 
+Every pin is placed by the pin script at a position that follows from the
+floorplan alone, so that a new placement moves no pin and the team's pin
+order (``doc/pin_order.rst``) stays valid from one layout to the next:
+
+* The ingress pins are spread evenly over the central band of the west edge,
+  from south to north in the order ``in_valid``, ``in_ready``,
+  ``in_data[0]`` to ``in_data[127]``.
+* The east edge holds ``dst_link_up`` at the north end of the central band,
+  then each destination's ``dst_valid``, ``dst_credit`` and 64 data bits in
+  bit order, destination by destination in the order of their queues from
+  north to south, spread evenly over the band.
+* The core clock sits under lane 6's column, where the trunk climbs.
+* The host bus, ``fabric_clk``, ``fabric_rst_n``, the fabric scan chain's
+  ends, ``core_rst_n`` and ``scan_en`` sit at the south-west corner, four M5
+  tracks apart.
+* Each core scan chain's ``scan_in`` and ``scan_out`` sit a quarter and three
+  quarters of the way along its fifteenth of the south edge, since the stitch
+  numbers the chains west to east.
+
 The ingress and destination pins lie within the central band, next to the
 registers that serve them, so nearly every core port register hangs on the
-central tap of the clock tree. The few ingress registers that the placer puts
-at the foot of lane 0's column hang on that column's branch, which the tap
-balance brings to the same mean arrival. The east edge is the densest. Its 529 pins in the 127.8 um
-of the central band are 0.24 um apart, five M4 tracks, and M6 can take some of
-them if the band shrinks. The north edge has no pins.
+central tap of the clock tree. The east edge is the densest. Its 529 pins in
+the 144.4 um of the central band are 0.27 um apart, more than five M4 tracks.
+The north edge has no pins.
 
 Routing layers
 --------------
