@@ -124,7 +124,7 @@ FINAL_DEF := $(BUILD)/flow/results/final.def
 PLACED_DEF := $(BUILD)/flow/results/placed.def
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: signoff-early signoff signoff-function layout-gate own-checks ci
+.PHONY: signoff-early signoff signoff-function eco-signoff-function layout-gate own-checks ci
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
@@ -153,6 +153,9 @@ own-checks: layout
 SIGNOFF_FLAGS ?= -j 4
 
 ECO_SIGNOFF_CONFIG := signoff/margilan_sxe_eco.toml
+
+eco-signoff-function: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco-function -j 6
 
 # The two whole runs go one after the other, since each takes most of the machine's memory.
 signoff: layout eco-layout eco-synth
@@ -273,6 +276,8 @@ $(ECO_EQUIV_STAMP): $(ECO_SYNTH_STAMP)
 ci:
 	@echo "ci: bench, coverage and mutants"
 	$(MAKE) --no-print-directory signoff-function
+	@echo "ci: ECO revision's bench"
+	$(MAKE) --no-print-directory eco-signoff-function
 	@echo "ci: layout through detailed routing"
 	$(MAKE) --no-print-directory layout-gate
 	@echo "ci: early sign-off on the placed layout"
@@ -285,4 +290,4 @@ ci:
 	$(call run_equivalence,$(FINAL_NETLIST))
 	@echo "ci: equivalence of the ECO netlist to the patched RTL"
 	$(MAKE) --no-print-directory eco-layout-equiv
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
