@@ -255,19 +255,12 @@ TT         461.4 ps
 FF         358.2 ps
 =========  ================
 
-The base layout of commit c209d22 fails the hand-off. Its pins keep their
-edges and layers, and the destinations keep their order along the east edge,
-but 784 of the 786 pins stand at other positions than in the table. The flow
-gives the pin placer only an edge, a span and the destination groups, and the
-table is not an input of the flow, so a change of the placement can move every
-pin. Until the flow places each pin from the table, the hand-off fails
-whenever a rebuilt layout moves a pin.
-
-``make handoff-eco`` on the ECO layout built on that base passes every check
-but the pin order, which fails on the same 784 pins. Compared with the pin
-order of its own base, the ECO abstract has all 786 pins in place, so the ECO
-stage itself moves no pin. Its ``dst_valid[0]`` leaves 619.1 ps after the
-clock edge at SS, 455.5 ps at TT and 362.4 ps at FF.
+The pin script places every pin at a position that follows from the
+floorplan alone (see the specification's Pins section). Up to commit c209d22
+the pin placer chose positions from the cell placement, and the layout with
+the lanes in their columns moved 784 of the 786 pins. The table below was
+generated again from the base layout of commit 9cfead2, the first with the
+fixed pin positions.
 
 Before the ECO layout existed, its hand-off was tried on a copy of the base
 layout. The checks passed there, and failed as they must once the abstract
