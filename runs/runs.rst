@@ -6,7 +6,8 @@ Each row is one run that decided something. Slack is at the slow corner
 stage says sign-off. Overflow counts global-route tracks over the adjusted
 capacity. Up to ``trunk-7`` global routing ended with some edges one track
 over the adjusted capacity but none short of physical tracks. From
-``route-5`` on it ends with none. Detailed routing left no violation in any
+``route-5`` on it ends with none, except ``cols-8``, with one M6 track over
+on one edge, which detailed routing cleared. Detailed routing left no violation in any
 run. Area is the standard-cell area without fill.
 
 .. list-table::
@@ -175,6 +176,78 @@ run. Area is the standard-cell area without fill.
      - none
      - 0
      - 15,995
+   * - cols-1
+     - before 6f6bb31
+     - placement
+     - +32.5
+     - 0
+     - -4.5 (placed)
+     - not routed
+     - not routed
+     - not kept
+   * - cols-2
+     - before 431781a
+     - GDS
+     - -23.2
+     - -132
+     - +5.7
+     - not read
+     - 0
+     - 16,875
+   * - cols-3
+     - before 431781a
+     - GDS
+     - +23.7
+     - 0
+     - +1.4
+     - not read
+     - 0
+     - not kept
+   * - cols-4
+     - before 6f6bb31
+     - GDS
+     - +8.3
+     - 0
+     - +1.1
+     - not read
+     - 0
+     - not kept
+   * - cols-5
+     - before 1bd2ca2
+     - GDS
+     - +22.2
+     - 0
+     - +5.3
+     - not read
+     - 0
+     - not kept
+   * - cols-6
+     - 1bd2ca2
+     - GDS
+     - +16.4
+     - 0
+     - +6.1
+     - not read
+     - 0
+     - not kept
+   * - cols-7
+     - c209d22
+     - GDS
+     - +20.8
+     - 0
+     - +2.7
+     - not read
+     - 0
+     - not kept
+   * - cols-8
+     - 9cfead2
+     - GDS
+     - +18.4
+     - 0
+     - +6.6
+     - 1 edge
+     - 0
+     - 16,892
 
 The records give the cause and fix of each step.
 
@@ -198,4 +271,7 @@ route-5       ``runs/global-route.rst``: less of M6 reserved, global routing
               with no overflow
 signoff-3     ``runs/signoff-3.rst``: the release run with the clock trunk,
               SIGNOFF PASS and the own checks
+cols-1 to 8   ``runs/lane-columns.rst``: lanes fenced in their columns, every
+              clock cell LVT, the ingress setup path, pins placed from the
+              floorplan
 ============  ================================================================
