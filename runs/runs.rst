@@ -248,6 +248,60 @@ run. Area is the standard-cell area without fill.
      - 1 edge
      - 0
      - 16,892
+   * - eco-1
+     - before b8c883a
+     - ECO, no edit
+     - +10.8
+     - 0
+     - not read
+     - not read
+     - 0
+     - as the base
+   * - eco-2
+     - before 051bb7c
+     - ECO
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not kept
+   * - eco-3
+     - 051bb7c, a fault planted
+     - ECO, equivalence failed
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not kept
+   * - eco-4
+     - 051bb7c
+     - ECO, gate failed
+     - -374.5
+     - -31,745
+     - +2.7
+     - not read
+     - 0
+     - not kept
+   * - eco-5
+     - 28592a5
+     - ECO, frozen, slack and clocks signed off
+     - +20.8 (sign-off +20.0)
+     - 0
+     - +2.7 (sign-off +2.6)
+     - not read
+     - 0
+     - not kept
+   * - eco-6
+     - 48c2d35
+     - ECO, frozen signed off
+     - +18.3
+     - 0
+     - +7.1
+     - not read
+     - 0
+     - 16,911
 
 The records give the cause and fix of each step.
 
@@ -274,4 +328,6 @@ signoff-3     ``runs/signoff-3.rst``: the release run with the clock trunk,
 cols-1 to 8   ``runs/lane-columns.rst``: lanes fenced in their columns, every
               clock cell LVT, the ingress setup path, pins placed from the
               floorplan
+eco-1 to 6    ``runs/eco-stage.rst``: the halted-series ECO on the routed
+              base, kept off the base's timing paths, and its free sites
 ============  ================================================================
