@@ -79,7 +79,7 @@ eco-layout-gate: eco-layout
 ECO_CHECKS_DIR ?= $(CURDIR)/build/eco/checks
 
 eco-layout-equiv: eco-layout eco-synth
-	$(call run_equivalence,$(ECO_LAYOUT_FINAL)/final.v,$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_CHECKS_DIR)/eqcheck-layout)
+	$(call run_equivalence,$(ECO_LAYOUT_FINAL)/final.v,$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_CHECKS_DIR)/equivalence-layout)
 
 # The project's own checks on the ECO layout. The flow's own targets read the ECO variant's results through
 # these settings.

@@ -1,4 +1,4 @@
-# ECO database helpers
+# ECO database procedures
 
 source [file join [file dirname [info script]] odb_procs.tcl]
 

@@ -31,14 +31,11 @@ the netlist equal to the RTL of commit 14a448d's parent with ``eco/rtl.patch``
 applied, in 16 s.
 
 ``eco-3`` repeated the run with one fault planted in a copy of the edit: the
-flag was read at ``stat_select`` 7 instead of 3. The check did not pass::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-    eqcheck: exit 2 after 845 s
-    eqcheck: FAIL
-
-It found no relation between the registers rather than a plain difference,
-and took 14 minutes on four threads against 16 s for the correct edit.
+flag was read at ``stat_select`` 7 instead of 3. The check failed. It ended
+without a proof after 845 s on four threads, against 16 s for the correct
+edit, because it found no relation between the registers, and its diagnosis
+did not point at the faulty bit. The tool's own lines of this run and of the
+passing one are kept in ``tools/logs/eco-equivalence.txt``.
 
 Edit on the base with lane fences
 ---------------------------------
@@ -251,7 +248,8 @@ What failed or was not run
 * No stand-in edit was run between the empty edit and the halted-series
   edit, because the RTL patch was there before the stage.
 * The planted fault of ``eco-3`` ended as no proof, not as a difference. It
-  fails the check, but the report does not point at the faulty bit.
+  fails the check, but the report does not point at the faulty bit, and it
+  took 14 minutes.
 * The first try of ``eco-4`` started from a base whose inputs had changed, so
   ``make eco-layout`` rebuilt synthesis and the base layout first, as it must.
   That base stopped in the clock tree step (FLW-0940, chain 6 with no
