@@ -127,8 +127,11 @@ router cleared its violations in five passes, and the least slacks through a
 new cell were +83.0 ps of setup (``CONFIG`` bit 8) and +7.5 ps of hold (the
 lane 7 flag). The flow's gate, the equivalence check (18 s), the own checks
 (12.3% SLVT of 90,699 cells) and the ``frozen`` check passed, the last with
-``cells_added=132`` and ``nets_rerouted=313``. The sign-off ``slack`` and
-``clocks`` checks were not repeated on ``eco-6``.
+``cells_added=132`` and ``nets_rerouted=313``. The ECO GDS keeps its vias,
+since the flow merges it from the variant's own folder: each via and metal
+layer holds the base's shapes and a few hundred more, and the merge gave only
+the base's warnings. The sign-off ``slack`` and ``clocks`` checks were not
+repeated on ``eco-6``.
 
 Free sites
 ----------
