@@ -122,16 +122,18 @@ fast      worst setup slack     +173.7    +173.7
 fast      worst hold slack      +6.6 ps   +7.1 ps
 ========  ====================  ========  ========
 
-It added 132 cells (25 flops, 29 inverters, 78 gates) and moved none, the
-router cleared its violations in five passes, and the least slacks through a
-new cell were +83.0 ps of setup (``CONFIG`` bit 8) and +7.5 ps of hold (the
-lane 7 flag). The flow's gate, the equivalence check (18 s), the own checks
-(12.3% SLVT of 90,699 cells) and the ``frozen`` check passed, the last with
-``cells_added=132`` and ``nets_rerouted=313``. The ECO GDS keeps its vias,
-since the flow merges it from the variant's own folder: each via and metal
-layer holds the base's shapes and a few hundred more, and the merge gave only
-the base's warnings. The sign-off ``slack`` and ``clocks`` checks were not
-repeated on ``eco-6``.
+It added 132 cells (25 flops, 29 inverters, 78 gates) and moved none: 10 in
+each lane, 43 in the host registers and the bridge's read data (9 of them
+flops and one the scan inverter after ``write_flags``) and 9 at the AHB
+slave's ``state[2]``. The router cleared its violations in five passes, and
+the least slacks through a new cell were +83.0 ps of setup (``CONFIG`` bit 8)
+and +7.5 ps of hold (the lane 7 flag). The flow's gate, the equivalence check
+(18 s), the own checks (12.3% SLVT of 90,699 cells) and the ``frozen`` check
+passed, the last with ``cells_added=132`` and ``nets_rerouted=313``. The ECO
+GDS keeps its vias, since the flow merges it from the variant's own folder:
+each via and metal layer holds the base's shapes and a few hundred more, and
+the merge gave only the base's warnings. The sign-off ``slack`` and ``clocks``
+checks were not repeated on ``eco-6``.
 
 Free sites
 ----------
