@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] odb_procs.tcl]
 
 set ::eco_cells {}
 set ::eco_nets {}
+set ::eco_created {}
 
 # Give an instance's name as the netlist spells it, without escapes
 proc plain_name {object} {
@@ -77,6 +78,7 @@ proc eco_connect {inst pin net} {
 proc eco_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   note_net $net
+  lappend ::eco_created $net
   return $net
 }
 
@@ -320,7 +322,20 @@ proc register_at {inst want point} {
 
 # Give a port's signal, or its complement, near a point
 proc port_at {name want point} {
-  signal_at [[[ord::get_db_block] findBTerm $name] getNet] 0 $want $point \
+  # Start behind the port's buffer, since every port must meet a buffer first
+  set port_net [[[ord::get_db_block] findBTerm $name] getNet]
+  set inside ""
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set inside [driven_net $inst]
+      break
+    }
+  }
+  if {$inside eq "" || $inside eq "NULL"} {
+    utl::error FLW 964 "ECO: port $name has no buffer"
+  }
+  signal_at $inside 0 $want $point \
     "eco_[string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]_inverted"
 }
 

@@ -73,6 +73,47 @@ if {$::env(ECO_EDIT) ne ""} {
 }
 puts "ECO: [llength $::eco_cells] new cells, [llength $::eco_nets] nets touched"
 
+# Buffer the edit's own nets for slew. Every base cell and net is held
+# meanwhile, so repair touches only what the edit made, and the buffers join
+# the edit.
+set created {}
+foreach net $::eco_created {
+  dict set created $net 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && [lsearch -exact $::eco_cells $inst] < 0} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $created $net]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing $inst 1
+}
+estimate_parasitics -placement
+repair_design -slew_margin 10
+set repair_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $existing $inst]} {
+    dict set repair_buffers [plain_name $inst] 1
+    lappend ::eco_cells $inst
+    foreach iterm [$inst getITerms] {
+      note_net [$iterm getNet]
+    }
+  }
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
+puts "ECO: [llength $::eco_cells] new cells with the repair's buffers"
+
 # Legalize the new cells alone. Every other cell is locked meanwhile and
 # put back to PLACED afterwards, so the base placement stays as it was.
 set new_cells {}
@@ -172,7 +213,8 @@ foreach inst $added {
       set nearest_distance $distance
     }
   }
-  if {$nearest_distance > $half} {
+  # A repair buffer stands on its net's way between two places of the change.
+  if {$nearest_distance > $half && ![dict exists $repair_buffers [plain_name $inst]]} {
     lappend astray [plain_name $inst]
   }
   puts $report [format "%-52s %-22s %8.3f %8.3f  %s, %.1f um" [plain_name $inst] [[$inst getMaster] getName] \
@@ -185,6 +227,7 @@ foreach {kind names} [list removed $removed resized $resized moved $moved] {
 }
 close $report
 puts "ECO: cells against the base: $counts"
+puts "ECO: [dict size $repair_buffers] of the added cells are repair buffers on the edit's own nets"
 
 # Stop on more cells than the specification allows, or on one outside the measured windows
 set limit $::env(ECO_CELL_LIMIT)
