@@ -1024,8 +1024,10 @@ added flop therefore joins an ungated leaf of the core clock.
   column's tap that clocks the lane's ``node_valid`` flop. That leaf has no
   gate, so it is clocked in every cycle in which a leg can be dropped and in
   every cycle of a core reset.
-* ``write_flags`` and ``halt_clear`` join the ungated leaf of the central tap
-  that clocks ``write_ctrl`` and ``node_we``.
+* ``write_flags`` joins the ungated leaf of the central tap that clocks
+  ``write_ctrl``, and the ``halt_clear`` flops join the ungated leaves of the
+  other staged write targets beside it (``write_node``, ``write_head``,
+  ``write_mult`` and ``write_node_hi``), two to a leaf.
 
 No added flop joins a gate that serves unreset storage. The added flops are
 swapped to scan flops and stitched into core chains 0 to 14 like the others.
@@ -1057,14 +1059,16 @@ have free sites for them.
        gates for the clear strobes, the lane decode and ``CONFIG`` bit 8, 38
        cells in all
    * - Central band, at ``sxe_host_ahb``
-     - Two gates in the write decode, which answer a ``LANE_FLAGS`` write with
-       OKAY
+     - The write decode that answers a ``LANE_FLAGS`` write with OKAY, two
+       gates in synthesis and nine cells in the layout edit, which decodes
+       the address from the port buffers' outputs
 
 The specification's ECO limits allow new cells only in the lane logic beside
 the node memories and in the status read path. The last two rows are in the
 central band, and this revision reads them as part of the status read path.
 ``sxe_host_regs`` carries the status read path from the lanes to the bus, and
-the two gates in ``sxe_host_ahb`` decode the response to that same register.
+the cells in ``sxe_host_ahb`` decode the response to that same register. The
+nine repair buffers stand on the edit's own nets between these places.
 The write-one-to-clear that needs these cells is kept, because the flag must
 be cleared without a core reset (item E3 in the Halted-series ECO section of
 the design review). Clear-on-read was not taken, because no register clears
@@ -1122,7 +1126,10 @@ and two or three cells in the status bit's mux.
 
 The ECO therefore needs well under half of the 300 cells that the
 specification allows, before the buffers and moved cells that the layout
-script adds. The limit applies to the layout, not to these figures. Added and
+script adds. The limit applies to the layout, not to these figures. The
+layout edit of commit 510442c added 141 cells and moved none: 132 for the
+logic and 9 buffers that repair put on the edit's own long nets, the lanes'
+clear strobes from the central band among them (``runs/eco-stage.rst``). Added and
 moved cells are counted as the sign-off command's ``[frozen]`` check counts
 them against the routed base layout, and the limit of 300 applies to the sum
 of its figures ``cells_added`` and ``cells_moved``. Its ``cells_removed`` and

@@ -135,6 +135,30 @@ each via and metal layer holds the base's shapes and a few hundred more, and
 the merge gave only the base's warnings. The sign-off ``slack`` and ``clocks``
 checks were not repeated on ``eco-6``.
 
+Slew and port buffers
+---------------------
+
+The release run ``signoff-5`` built ``eco-6`` again from a fresh clone and
+ran the whole sign-off on it. Every check passed but one::
+
+    FAIL  electrical   10 of 13 items passed, 1740 s
+        fail slew/func/SS: 12 pins over; worst eco_lane3_halted_clear/B 0.4272 ns (at most 0.32),
+             u_host_regs.write_ctrl$_DFFE_PP_/SI 0.405 ns (at most 0.32)
+        fail port_buffers: 18 ports meet logic with no buffer or pad between: ahb_haddr[0],
+             ahb_haddr[10], ahb_haddr[11], ahb_haddr[12], ahb_haddr[13] and 13 more
+
+The clear strobes run from the host registers in the central band up each
+lane column, over 100 um with one small driver each, and the stage did no
+repair of its own. The AHB slave's new decode took the address from the port
+nets, ahead of the ports' buffers. ``eco-7`` (commit 510442c) repairs slew on
+the nets that the edit made, with every base cell and net held meanwhile, and
+takes a port's signal from behind its buffer. Repair found six nets over and
+put nine buffers on them, which stand on their nets' way and are counted with
+the edit. The stage then added 141 cells and moved, resized and removed none.
+Sign-off's ``electrical``, ``slack``, ``clocks`` and ``frozen`` checks then
+passed, with setup at +19.0 ps and hold at +5.5 ps, and the whole sign-off
+run of the ECO revision followed (``runs/signoff-5.rst``).
+
 Free sites
 ----------
 
