@@ -728,9 +728,11 @@ lane per cycle, as the specification states. With a random destination for
 each node, an event waiting at the head of a lane's crossbar FIFO blocks the
 events behind it.
 
-The bench run ``+test=random_dest`` at commit d6f9b6e measured 4.294 events
-per cycle with eight lanes and destinations drawn at random, about 0.54 of
-the full rate of 8. Plan on this rate, not on one event per lane per cycle,
+The bench run ``+test=random_dest`` in the release run ``signoff-5`` (commit
+e91a027) measured 4.246 events per cycle with eight lanes and destinations
+drawn at random, about 0.53 of the full rate of 8. The figure moves by about
+1% with the bench's timing (4.294 at commit d6f9b6e), since the draws share
+the bench's random stream. Plan on this rate, not on one event per lane per cycle,
 for traffic whose legs are not spread across destinations.
 
 
