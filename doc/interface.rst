@@ -731,8 +731,7 @@ events behind it.
 The bench run ``+test=random_dest`` in the release run ``signoff-5`` (commit
 e91a027) measured 4.246 events per cycle with eight lanes and destinations
 drawn at random, about 0.53 of the full rate of 8. The figure moves by about
-1% with the bench's timing (4.294 at commit d6f9b6e), since the draws share
-the bench's random stream. Plan on this rate, not on one event per lane per cycle,
+1% from one version of the bench to the next (4.294 at commit d6f9b6e). Plan on this rate, not on one event per lane per cycle,
 for traffic whose legs are not spread across destinations.
 
 
