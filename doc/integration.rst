@@ -36,8 +36,8 @@ Node word bit 0                Stored and ignored        Set: the leg is dropped
 ``EVENTS[lane]``               Counts every leg          Leaves out dropped legs
 Latency to the first event     11 cycles                 11 + k cycles when the
                                                          first k legs are dropped
-Sign-off                       Passed in the release     Not yet run
-                               run ``signoff-3``
+Sign-off                       Passed in the release     Passed in
+                               run ``signoff-5``         ``eco-signoff-1``
 Hand-off views                 Built, see Hand-off       Built, see Hand-off
                                views                     views
 =============================  ========================  ==========================
@@ -68,8 +68,10 @@ The west and east pins are on M4 and the south pins on M5. The north edge has
 no pins. The pins of one destination stand together on consecutive positions,
 ``dst_valid[d]`` and ``dst_credit[d]`` first and then ``dst_data`` from bit
 64d up to bit 64d+63, so the pricing cluster's bus for destination d can be
-routed straight across. From the south, the east edge holds destinations 7,
-3, 6, 2, 1, 5, 0 and 4, and then ``dst_link_up``. The position of every pin
+routed straight across. From the south, the east edge holds destinations 3,
+7, 2, 6, 1, 5, 0 and 4, the order of their queues from the south, and then
+``dst_link_up``. Every pin stands at a position that the floorplan alone
+fixes, so the positions do not change when the block is laid out again. The position of every pin
 is in the Pin order section. The top-level flow must keep this order.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry the power mesh, which
@@ -88,42 +90,25 @@ The block's own clock trees delay each clock from its pin to the registers.
 Balance the chip's clock tree to the mean arrival at the port registers, which
 the hand-off timing views include. The table gives the mean arrivals at the
 port registers of each interface from ``make clock-latency`` on the base
-layout of the release run ``signoff-3``. The base layout rebuilt at commit
-81efb6a gave the same figures.
+layout of the release run ``signoff-5`` (commit e91a027), and on the ECO
+layout of commit 510442c built on it.
 
 =====================  ==============  ==========  ==========  ==========
 Port registers         Clock           SS          TT          FF
 =====================  ==============  ==========  ==========  ==========
-Ingress (253)          ``core_clk``    524.3 ps    384.2 ps    305.7 ps
-Credits (8)            ``core_clk``    527.1 ps    386.5 ps    308.0 ps
-``dst_link_up`` (1)    ``core_clk``    526.2 ps    385.6 ps    307.1 ps
-Destinations (520)     ``core_clk``    523.7 ps    382.8 ps    304.5 ps
-Host (86)              ``fabric_clk``  215.0 ps    164.2 ps    136.8 ps
+Ingress (253)          ``core_clk``    522.7 ps    391.4 ps    317.3 ps
+Credits (8)            ``core_clk``    523.6 ps    390.2 ps    314.7 ps
+``dst_link_up`` (1)    ``core_clk``    538.5 ps    401.5 ps    323.7 ps
+Destinations (520)     ``core_clk``    527.3 ps    392.8 ps    317.0 ps
+Host (88)              ``fabric_clk``  195.7 ps    145.6 ps    117.7 ps
 =====================  ==============  ==========  ==========  ==========
 
-Each port register lies within 8.7 ps of its interface's mean at SS.
-
-The arrivals follow the layout, so balance the chip to the figures of the
-layout that you take. The base layout of commit c209d22, which fences each
-lane's logic in its column and builds every clock cell in LVT, is not signed
-off yet. Its core port registers are clocked 13 to 26 ps later than in
-``signoff-3`` and its host registers 16 to 18 ps earlier. The ECO layout built
-on it, with 135 cells added, gave these arrivals from ``make clock-latency``,
-within 0.4 ps of its base at every interface and corner.
-
-=====================  ==============  ==========  ==========  ==========
-ECO port registers     Clock           SS          TT          FF
-=====================  ==============  ==========  ==========  ==========
-Ingress (253)          ``core_clk``    542.1 ps    404.9 ps    327.0 ps
-Credits (8)            ``core_clk``    546.8 ps    407.3 ps    327.8 ps
-``dst_link_up`` (1)    ``core_clk``    539.3 ps    403.7 ps    326.5 ps
-Destinations (520)     ``core_clk``    547.8 ps    408.5 ps    329.7 ps
-Host (88)              ``fabric_clk``  198.8 ps    147.3 ps    118.4 ps
-=====================  ==============  ==========  ==========  ==========
-
-Each ECO port register lies within 10.4 ps of its interface's mean at SS.
-The ECO layout is not signed off, so these figures will be measured again on
-the one that is.
+The ECO revision's arrivals are within 0.2 ps of these at every interface and
+corner, since the ECO leaves the clock tree as it is and adds 25 flops to
+existing leaves. Each port register lies within 17.1 ps of its interface's
+mean at SS, and sign-off's port skew, taken against the mean of all port
+registers, is 20.7 ps against its limit of 35.7 ps. The arrivals follow the
+layout, so balance the chip to the figures of the layout that you take.
 
 Each reset is active low, asynchronous at the port and synchronized inside the
 block. Hold each reset low for at least 32 ``core_clk`` cycles and 8
@@ -189,10 +174,10 @@ Feed points                       95 on VDD and 114 on VSS
 ================================  ============================================
 
 The static drop was planned within 3% per rail with 3 mW per node memory,
-1 mW per head table and 1.5 mW per queue, and the release run ``signoff-3``
-measured 2.68% on VDD and 2.55% on VSS. Because the drops of the chip's grid
+1 mW per head table and 1.5 mW per queue, and the release run ``signoff-5``
+measured 2.66% on VDD and 2.55% on VSS. Because the drops of the chip's grid
 and the block's grid add, the chip must hold its own share of the drop budget
-at these points. The ECO revision adds under 300 cells and leaves the grid as
+at these points. The ECO revision adds 141 cells and leaves the grid as
 it is.
 
 Hand-off views
@@ -244,16 +229,17 @@ Before it passes a revision, ``make handoff`` checks that:
 * the same comparison rejects a copy of the abstract in which ``dst_data[0]``
   is moved by 1 um.
 
-``make handoff-base`` at commit b725a04 passed on the base layout rebuilt at
-commit 81efb6a, with these clock-to-output delays of ``dst_valid[0]``.
+``make handoff`` at commit 510442c passed on both revisions, the base layout
+of ``signoff-5`` and the ECO layout built on it, with these clock-to-output
+delays of ``dst_valid[0]``.
 
-=========  ================
-Corner     Clock-to-output
-=========  ================
-SS         646.3 ps
-TT         461.4 ps
-FF         358.2 ps
-=========  ================
+=========  ================  ================
+Corner     Base revision     ECO revision
+=========  ================  ================
+SS         626.7 ps          626.7 ps
+TT         458.1 ps          458.2 ps
+FF         363.7 ps          363.8 ps
+=========  ================  ================
 
 The pin script places every pin at a position that follows from the
 floorplan alone (see the specification's Pins section). Up to commit c209d22
@@ -272,13 +258,13 @@ Estimates
 The memories have a typical timing view only, which the flow and sign-off use
 at SS and FF as well, and a stated power instead of a characterized one.
 Every figure that rests on them is an estimate. In the release run
-``signoff-3`` these are:
+``signoff-5`` these are:
 
 * setup and hold slack on paths into and out of the memories,
-* the memories' clock arrival, 555.8 ps on average at SS against 523.2 ps for
-  the core registers,
-* the static drop, 2.68% on VDD and 2.55% on VSS,
-* the power of the TT workload, 195.2 mW with 167.7 mW of it in the macros.
+* the memories' clock arrival, 544.0 ps on average at SS against 532.0 ps for
+  the core registers (``make clock-latency``),
+* the static drop, 2.66% on VDD and 2.55% on VSS,
+* the power of the TT workload, 197.9 mW with 167.7 mW of it in the macros.
 
 The hand-off timing views do not rest on the memories' views. The session that
 writes each of them counts the port paths into or out of a memory, and

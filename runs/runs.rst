@@ -302,32 +302,65 @@ run. Area is the standard-cell area without fill.
      - not read
      - 0
      - 16,911
+   * - signoff-5
+     - e91a027
+     - GDS, sign-off PASS
+     - +19.7
+     - 0
+     - +5.6
+     - 1 edge
+     - 0
+     - 16,426
+   * - eco-7
+     - 510442c
+     - ECO GDS
+     - +19.0 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - incremental
+     - 0
+     - 16,446
+   * - eco-signoff-1
+     - 510442c
+     - ECO GDS, sign-off PASS
+     - +19.0
+     - 0
+     - +5.5
+     - incremental
+     - 0
+     - 16,446
 
 The records give the cause and fix of each step.
 
-============  ================================================================
-Run           Record
-============  ================================================================
-synth-1       ``runs/synthesis.rst``: cell count, LANES kept at 8
-place-1, -2   ``runs/place-floorplan.rst``: outline, scan, setup repair
-              before legalization
-route-1, -2   ``runs/place-route.rst``: clock tree, scan reorder by clock
-              leaf, hold buffers halved
-route-3       ``runs/signoff-1.rst``: scan_out gating, the reorder fault that
-              equivalence found, and the first whole sign-off run
-route-4       ``runs/signoff-1.rst``: M7 over the macros and the centred
-              bumps, judged by the drop checks alone
-signoff-2     ``runs/signoff-2.rst``: the release run from a fresh clone,
-              SIGNOFF PASS and the own checks
-trunk-1 to 7  ``runs/clock-trunk.rst``: the hand-built core clock trunk,
-              gated trees first, tap balance and sizing
-route-5       ``runs/global-route.rst``: less of M6 reserved, global routing
-              with no overflow
-signoff-3     ``runs/signoff-3.rst``: the release run with the clock trunk,
-              SIGNOFF PASS and the own checks
-cols-1 to 8   ``runs/lane-columns.rst``: lanes fenced in their columns, every
-              clock cell LVT, the ingress setup path, pins placed from the
-              floorplan
-eco-1 to 6    ``runs/eco-stage.rst``: the halted-series ECO on the routed
-              base, kept off the base's timing paths, and its free sites
-============  ================================================================
+==============  ================================================================
+Run             Record
+==============  ================================================================
+synth-1         ``runs/synthesis.rst``: cell count, LANES kept at 8
+place-1, -2     ``runs/place-floorplan.rst``: outline, scan, setup repair
+                before legalization
+route-1, -2     ``runs/place-route.rst``: clock tree, scan reorder by clock
+                leaf, hold buffers halved
+route-3         ``runs/signoff-1.rst``: scan_out gating, the reorder fault that
+                equivalence found, and the first whole sign-off run
+route-4         ``runs/signoff-1.rst``: M7 over the macros and the centred
+                bumps, judged by the drop checks alone
+signoff-2       ``runs/signoff-2.rst``: the release run from a fresh clone,
+                SIGNOFF PASS and the own checks
+trunk-1 to 7    ``runs/clock-trunk.rst``: the hand-built core clock trunk,
+                gated trees first, tap balance and sizing
+route-5         ``runs/global-route.rst``: less of M6 reserved, global routing
+                with no overflow
+signoff-3       ``runs/signoff-3.rst``: the release run with the clock trunk,
+                SIGNOFF PASS and the own checks
+cols-1 to 8     ``runs/lane-columns.rst``: lanes fenced in their columns, every
+                clock cell LVT, the ingress setup path, pins placed from the
+                floorplan
+eco-1 to 6      ``runs/eco-stage.rst``: the halted-series ECO on the routed
+                base, kept off the base's timing paths, and its free sites
+signoff-5       ``runs/signoff-5.rst``: the release run of both revisions, base
+                SIGNOFF PASS, ECO failed on slew and port buffers
+eco-7           ``runs/eco-stage.rst``: repair of the edit's own nets, port
+                logic behind the port buffers
+eco-signoff-1   ``runs/signoff-5.rst``: the ECO revision's sign-off run,
+                SIGNOFF PASS
+==============  ================================================================
