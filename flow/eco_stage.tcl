@@ -80,9 +80,15 @@ set created {}
 foreach net $::eco_created {
   dict set created $net 1
 }
+set edit {}
+foreach inst $::eco_cells {
+  dict set edit $inst 1
+}
 set held {}
+set existing {}
 foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch] && [lsearch -exact $::eco_cells $inst] < 0} {
+  dict set existing $inst 1
+  if {![$inst isDoNotTouch] && ![dict exists $edit $inst]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
@@ -92,10 +98,6 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
     lappend held $net
   }
-}
-set existing {}
-foreach inst [$block getInsts] {
-  dict set existing $inst 1
 }
 estimate_parasitics -placement
 repair_design -slew_margin 10
