@@ -198,7 +198,9 @@ Second review
        retired when its last node read issues, or when its empty list is
        taken. Messages retire in dispatch order. Nodes are free once
        RETIRED - D, as a signed 32-bit difference, is zero or more.
-     - ``test=list_reuse``, including counts near the wrap
+     - ``test=list_reuse``, which waits on the signed difference with
+       counts far from the wrap. No bench run takes the counts across the
+       wrap, since that needs 2\ :sup:`32` messages on one lane
    * - C4
      - An address phase in the first cycles after ``fabric_rst_n`` rises
        arrives while the slave's synchronized reset is still asserted. The
