@@ -90,8 +90,9 @@ The block's own clock trees delay each clock from its pin to the registers.
 Balance the chip's clock tree to the mean arrival at the port registers, which
 the hand-off timing views include. The table gives the mean arrivals at the
 port registers of each interface from ``make clock-latency`` on the base
-layout of the release run ``signoff-5`` (commit e91a027), and on the ECO
-layout of commit 510442c built on it.
+layout of the run ``signoff-5`` (commit e91a027), and on the ECO layout of
+commit 510442c built on it. Release 1.0 (run ``release-1.0``) holds the same
+layouts.
 
 =====================  ==============  ==========  ==========  ==========
 Port registers         Clock           SS          TT          FF
@@ -174,8 +175,8 @@ Feed points                       95 on VDD and 114 on VSS
 ================================  ============================================
 
 The static drop was planned within 3% per rail with 3 mW per node memory,
-1 mW per head table and 1.5 mW per queue, and the release run ``signoff-5``
-measured 2.66% on VDD and 2.55% on VSS. Because the drops of the chip's grid
+1 mW per head table and 1.5 mW per queue, and the release run
+``release-1.0`` measured 2.66% on VDD and 2.55% on VSS. Because the drops of the chip's grid
 and the block's grid add, the chip must hold its own share of the drop budget
 at these points. The ECO revision adds 141 cells and leaves the grid as
 it is.
@@ -229,9 +230,8 @@ Before it passes a revision, ``make handoff`` checks that:
 * the same comparison rejects a copy of the abstract in which ``dst_data[0]``
   is moved by 1 um.
 
-``make handoff`` at commit 510442c passed on both revisions, the base layout
-of ``signoff-5`` and the ECO layout built on it, with these clock-to-output
-delays of ``dst_valid[0]``.
+``make handoff`` in the release run ``release-1.0`` (commit 6d60e38) passed
+on both revisions, with these clock-to-output delays of ``dst_valid[0]``.
 
 =========  ================  ================
 Corner     Base revision     ECO revision
@@ -257,8 +257,8 @@ Estimates
 
 The memories have a typical timing view only, which the flow and sign-off use
 at SS and FF as well, and a stated power instead of a characterized one.
-Every figure that rests on them is an estimate. In the release run
-``signoff-5`` these are:
+Every figure that rests on them is an estimate. In the run ``signoff-5``,
+whose layouts release 1.0 keeps, these are:
 
 * setup and hold slack on paths into and out of the memories,
 * the memories' clock arrival, 544.0 ps on average at SS against 532.0 ps for

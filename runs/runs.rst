@@ -329,6 +329,15 @@ run. Area is the standard-cell area without fill.
      - incremental
      - 0
      - 16,446
+   * - release-1.0
+     - 6d60e38
+     - both GDS, release sign-off PASS
+     - +19.7, +19.0
+     - 0
+     - +5.6, +5.5
+     - 1 edge, incremental
+     - 0
+     - 16,426, 16,446
 
 The records give the cause and fix of each step.
 
@@ -363,4 +372,6 @@ eco-7           ``runs/eco-stage.rst``: repair of the edit's own nets, port
                 logic behind the port buffers
 eco-signoff-1   ``runs/signoff-5.rst``: the ECO revision's sign-off run,
                 SIGNOFF PASS
+release-1.0     ``runs/release-1.0.rst``: the release run of both revisions
+                under the release bars, SIGNOFF PASS, own checks and hand-off
 ==============  ================================================================
