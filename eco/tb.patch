@@ -29,11 +29,13 @@ diff -ruN a/tb/sxe_tb.sv b/tb/sxe_tb.sv
 diff -ruN a/tb/sxe_tb_halt.svh b/tb/sxe_tb_halt.svh
 --- a/tb/sxe_tb_halt.svh
 +++ b/tb/sxe_tb_halt.svh
-@@ -0,0 +1,597 @@
+@@ -0,0 +1,636 @@
 +// Halted-series tests
 +
 +  localparam int HALT_NODE_BASE = 600;
 +  localparam int HALT_LONG_LENGTH = 400;
++  localparam int LEADING_LENGTH = 8;
++
 +
 +  // halt lists of each test, by head index
 +  int halt_list_length[$];
@@ -106,6 +108,33 @@ diff -ruN a/tb/sxe_tb_halt.svh b/tb/sxe_tb_halt.svh
 +    settle_writes();
 +  endtask
 +
++  // add lists of one length with 0 to all of their legs halted from the head, over one chain per lane
++  // The chain holds that many halted nodes and then as many sent ones. The list with k leading halted legs
++  // starts k nodes before the first sent one, so twice the length in nodes serves every k.
++  task automatic load_leading_lists(int length);
++    int first_list;
++    int node;
++    logic [38:0] word;
++    first_list = halt_list_length.size();
++    node = HALT_NODE_BASE;
++    foreach (halt_list_length[list]) node += halt_list_length[list];
++    for (int lane = 0; lane < lanes; lane++) begin
++      for (int position = 0; position < 2 * length; position++) begin
++        word = make_node(11'(position + 1 < 2 * length ? node + position + 1 : node), rng.word() >> 16, 3'(lane),
++                         4'(rng.below(16)), 4'(rng.below(4)), position < length);
++        write_node(lane, node + position, word);
++        chain[lane].push_back(node + position);
++      end
++      for (int leading = 0; leading <= length; leading++)
++        write_head(lane, first_list + leading, 11'(node + length - leading), length, int'(rng.below(32)));
++    end
++    for (int leading = 0; leading <= length; leading++) begin
++      halt_list_length.push_back(length);
++      halt_list_mask.push_back((1 << leading) - 1);
++    end
++    settle_writes();
++  endtask
++
 +  function automatic int halt_list(int length, int mask);
 +    foreach (halt_list_length[list])
 +      if (halt_list_length[list] == length && halt_list_mask[list] == mask) return list;
@@ -135,15 +164,18 @@ diff -ruN a/tb/sxe_tb_halt.svh b/tb/sxe_tb_halt.svh
 +                     port_last[lane] - port_first[lane] + 1));
 +  endtask
 +
-+  // drop legs at each position of lists of 1 to 4 nodes, with credit pauses and host writes
++  // drop legs at each position of lists of 1 to 3 nodes and from the head of lists of 4 and 8, with credit
++  // pauses and host writes
 +  task automatic test_halt_lists();
 +    int lengths[$];
 +    int masks[$];
 +    int pattern[$];
 +    int list;
++    int length;
++    int leading;
 +    int events_before;
 +
-+    // every mask of lists of 1, 2 and 3 nodes, and 0 to 4 leading halted legs of 4 nodes
++    // every mask of lists of 1, 2 and 3 nodes, 1 to 4 leading halted legs of 4 nodes and 0 to 8 of 8 nodes
 +    for (int length = 1; length <= 3; length++)
 +      for (int mask = 0; mask < (1 << length); mask++) begin
 +        lengths.push_back(length);
@@ -153,8 +185,11 @@ diff -ruN a/tb/sxe_tb_halt.svh b/tb/sxe_tb_halt.svh
 +      lengths.push_back(4);
 +      masks.push_back((1 << leading) - 1);
 +    end
-+    note($sformatf("halt_lists: loading %0d lists per lane", lengths.size()));
++    note($sformatf("halt_lists: loading %0d lists per lane", lengths.size() + LEADING_LENGTH + 1));
 +    load_halt_lists(lengths, masks);
++    load_leading_lists(LEADING_LENGTH);
++    lengths = halt_list_length;
++    masks = halt_list_mask;
 +    set_ingress(1'b1);
 +    settle_writes();
 +    cluster_all(64, 100);
@@ -168,21 +203,25 @@ diff -ruN a/tb/sxe_tb_halt.svh b/tb/sxe_tb_halt.svh
 +    check_status("halt_lists full credits");
 +
 +    // latency of 11 + k cycles for k leading halted legs, none for a message that drops every leg
-+    note("halt_lists: latency with 0 to 4 leading halted legs");
++    note($sformatf("halt_lists: latency with 0 to %0d leading halted legs, and messages of 4 and %0d halted legs",
++                   LEADING_LENGTH - 1, LEADING_LENGTH));
 +    core_cycles(40);
 +    for (int lane = 0; lane < lanes; lane++) begin
-+      for (int leading = 0; leading <= 4; leading++) begin
-+        list = leading == 0 ? halt_list(3, 0) : halt_list(4, (1 << leading) - 1);
++      for (int trial = 0; trial <= LEADING_LENGTH + 1; trial++) begin
++        length = trial <= LEADING_LENGTH ? LEADING_LENGTH : 4;
++        leading = trial <= LEADING_LENGTH ? trial : 4;
++        list = halt_list(length, (1 << leading) - 1);
 +        events_before = events_seen;
 +        latency_cycles = -1;
 +        latency_armed = 1'b1;
 +        send(lane, list, random_price());
 +        wait_idle(400, "halt_lists latency");
-+        if (leading < 4 && latency_cycles != IDLE_LATENCY + leading)
-+          fail($sformatf("lane %0d, %0d leading halted legs: latency %0d cycles, expected %0d", lane, leading,
-+                         latency_cycles, IDLE_LATENCY + leading));
-+        if (leading == 4 && (latency_cycles != -1 || events_seen != events_before))
-+          fail($sformatf("lane %0d: a message that drops every leg sent %0d events", lane, events_seen - events_before));
++        if (leading < length && latency_cycles != IDLE_LATENCY + leading)
++          fail($sformatf("lane %0d, %0d leading halted legs of %0d: latency %0d cycles, expected %0d", lane, leading,
++                         length, latency_cycles, IDLE_LATENCY + leading));
++        if (leading == length && (latency_cycles != -1 || events_seen != events_before))
++          fail($sformatf("lane %0d: a message that drops all %0d legs sent %0d events", lane, length,
++                         events_seen - events_before));
 +      end
 +      check_read(status_address(lane, 'h04), $sformatf("halt_lists RETIRED[%0d] after a fully halted message", lane));
 +      check_read(status_address(lane, 'h0C), $sformatf("halt_lists EMPTY[%0d] after a fully halted message", lane));
