@@ -29,13 +29,19 @@ diff -ruN a/tb/sxe_tb.sv b/tb/sxe_tb.sv
 diff -ruN a/tb/sxe_tb_halt.svh b/tb/sxe_tb_halt.svh
 --- a/tb/sxe_tb_halt.svh
 +++ b/tb/sxe_tb_halt.svh
-@@ -0,0 +1,636 @@
+@@ -0,0 +1,703 @@
 +// Halted-series tests
 +
 +  localparam int HALT_NODE_BASE = 600;
 +  localparam int HALT_LONG_LENGTH = 400;
 +  localparam int LEADING_LENGTH = 8;
 +
++  // lists of the stall check, and the events that a stalled destination and a lane's crossbar FIFO hold
++  localparam int STALL_NODE_BASE = 2024;
++  localparam int STALL_HEAD_BASE = 240;
++  localparam int STALL_LENGTH = 300;
++  localparam int QUEUE_ENTRIES = 64 + 2;  // queue memory and output stage
++  localparam int CROSSBAR_ENTRIES = 16;
 +
 +  // halt lists of each test, by head index
 +  int halt_list_length[$];
@@ -268,6 +274,7 @@ diff -ruN a/tb/sxe_tb_halt.svh b/tb/sxe_tb_halt.svh
 +      rewrite_in_use(64, -1);
 +    join
 +    cluster_all(64, 100);
++    check_crossbar_credits("halt_lists", '{0});
 +    check_status("halt_lists end");
 +  endtask
 +
@@ -550,6 +557,65 @@ diff -ruN a/tb/sxe_tb_halt.svh b/tb/sxe_tb_halt.svh
 +    end
 +  endtask
 +
++  // give every lane a node per destination that points to itself, with a long list over each
++  task automatic load_stall_lists();
++    logic [38:0] word;
++    for (int lane = 0; lane < lanes; lane++)
++      for (int port = 0; port < DESTINATIONS; port++) begin
++        word = make_node(11'(STALL_NODE_BASE + port), rng.word() >> 16, 3'(port), 4'(rng.below(16)), 4'd0, 1'b0);
++        write_node(lane, STALL_NODE_BASE + port, word);
++        write_head(lane, STALL_HEAD_BASE + port, 11'(STALL_NODE_BASE + port), STALL_LENGTH, int'(rng.below(32)));
++      end
++    settle_writes();
++  endtask
++
++  // count the events that each lane passes into a stalled destination before its walk stops
++  // The cluster returns no credit and drains nothing, so lane L sends the credits that destination
++  // (L + offset) holds, then fills that queue and its own crossbar FIFO and stops. A lost crossbar credit
++  // or queue entry leaves the count short. Lanes go to different destinations, so each fills its own.
++  task automatic check_crossbar_credits(string label, int offsets[$]);
++    int held[DESTINATIONS];
++    logic [31:0] start[MAX_LANES];
++    logic [31:0] stopped[MAX_LANES];
++    logic [31:0] later;
++    int port;
++    int expected;
++    load_stall_lists();
++    foreach (offsets[i]) begin
++      note($sformatf("%s: events into stalled destinations, lane L to destination L + %0d", label, offsets[i]));
++      for (port = 0; port < DESTINATIONS; port++) begin
++        slot_percent[port] = 0;
++        drain_percent[port] = 0;
++      end
++      core_cycles(4);
++      for (port = 0; port < DESTINATIONS; port++) held[port] = credits_in_block[port];
++      for (int lane = 0; lane < lanes; lane++) host_read(status_address(lane, 'h08), start[lane]);
++      for (int lane = 0; lane < lanes; lane++)
++        send(lane, STALL_HEAD_BASE + (lane + offsets[i]) % DESTINATIONS, random_price());
++
++      // read the counts once the walks have stopped, and again to see that they stay
++      core_cycles(CREDIT_LIMIT + QUEUE_ENTRIES + CROSSBAR_ENTRIES + 100);
++      for (int lane = 0; lane < lanes; lane++) host_read(status_address(lane, 'h08), stopped[lane]);
++      core_cycles(100);
++      for (int lane = 0; lane < lanes; lane++) begin
++        port = (lane + offsets[i]) % DESTINATIONS;
++        expected = held[port] + QUEUE_ENTRIES + CROSSBAR_ENTRIES;
++        host_read(status_address(lane, 'h08), later);
++        if (later != stopped[lane])
++          fail($sformatf("%s: lane %0d still sends into stalled destination %0d (EVENTS %0d, then %0d)", label, lane,
++                         port, stopped[lane] - start[lane], later - start[lane]));
++        else if (int'(stopped[lane] - start[lane]) != expected)
++          fail($sformatf({"%s: lane %0d passed %0d events into stalled destination %0d, expected %0d ",
++                          "(%0d credits held, %0d queue entries, %0d crossbar FIFO entries)"}, label, lane,
++                         stopped[lane] - start[lane], port, expected, held[port], QUEUE_ENTRIES, CROSSBAR_ENTRIES));
++      end
++
++      // release the destinations and check every event
++      for (port = 0; port < DESTINATIONS; port++) cluster_default(port);
++      wait_idle(4000, label);
++    end
++  endtask
++
 +  // load a loop of eight nodes per lane to its own destination, with a long list over it
 +  task automatic load_credit_loops();
 +    logic [38:0] word;
@@ -663,6 +729,7 @@ diff -ruN a/tb/sxe_tb_halt.svh b/tb/sxe_tb_halt.svh
 +      if (port_events[lane_index] != 64 || port_last[lane_index] - port_first[lane_index] + 1 != 64)
 +        fail($sformatf("halt_random: lane %0d sent %0d events in %0d cycles after the run, expected 64 in 64",
 +                       lane_index, port_events[lane_index], port_last[lane_index] - port_first[lane_index] + 1));
++    check_crossbar_credits("halt_random", '{0, 1, 2, 3, 4, 5, 6, 7});
 +    for (int lane_index = 0; lane_index < lanes; lane_index++) clear_flag(lane_index);
 +    check_status("halt_random end");
 +  endtask
