@@ -280,7 +280,7 @@ section on the ECO revision and in the interface specification.
        0.99. The latency is 11 + k cycles for k leading dropped legs, and a
        fully halted message has no first event.
      - ``test=workload`` (locked figures), ``test=halted_rate`` (legs
-       walked per lane cycle), ``test=halt_lists`` (latency with 0 to 3
+       walked per lane cycle), ``test=halt_lists`` (latency with 0 to 7
        leading dropped legs)
    * - E3
      - If only a core reset clears the sticky flag, a stale halt bit left on
@@ -417,8 +417,9 @@ Halted-series ECO revision. F1 is still open.
        figure is. With halted legs, the latency less k must be at most 14.
        The specification marks this as an interpretation.
      - ``test=workload`` (11 cycles with no bit set) and
-       ``test=halt_lists``, which checks 11 + k exactly for k from 0 to 3.
-       No run has four or more leading halted legs before an emitted leg
+       ``test=halt_lists``, which checks 11 + k exactly on every lane for k
+       from 0 to 7 leading halted legs of a list of eight, and that a message
+       of eight halted legs sends nothing
    * - F7
      - The provisions estimate about 60 cells and the revision's Cell count
        about 120.

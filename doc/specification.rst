@@ -1158,9 +1158,10 @@ expects ``CONFIG.HALTED_SERIES`` to read 1. Its runs are listed in
      - The halted-leg workload and its ``legs_walked_per_lane_cycle``
    * - ``test=halt_lists``
      - A halted bit at each position of lists of 1, 2 and 3 nodes and on
-       every leg, latency with 0 to 4 leading halted legs, one node read per
-       cycle on bursts with dropped legs, and dropped legs under credit pauses
-       and host node writes
+       every leg, latency with 0 to 7 leading halted legs of 8 on every lane,
+       no event from a message of 4 or 8 halted legs, one node read per cycle
+       on bursts with dropped legs, and dropped legs under credit pauses and
+       host node writes
    * - ``test=halt_flags``
      - Set, read, clear and set again per lane, writes of 0, a clear during a
        run of dropped legs, a drop swept across a clear, both resets and an
