@@ -1160,8 +1160,8 @@ expects ``CONFIG.HALTED_SERIES`` to read 1. Its runs are listed in
      - A halted bit at each position of lists of 1, 2 and 3 nodes and on
        every leg, latency with 0 to 7 leading halted legs of 8 on every lane,
        no event from a message of 4 or 8 halted legs, one node read per cycle
-       on bursts with dropped legs, and dropped legs under credit pauses and
-       host node writes
+       on bursts with dropped legs, dropped legs under credit pauses and host
+       node writes, and the stall count with each lane on its own destination
    * - ``test=halt_flags``
      - Set, read, clear and set again per lane, writes of 0, a clear during a
        run of dropped legs, a drop swept across a clear, both resets and an
@@ -1172,10 +1172,24 @@ expects ``CONFIG.HALTED_SERIES`` to read 1. Its runs are listed in
    * - ``test=halt_random``
      - A long random run with drops, halts changed in traffic, flag clears and
        a core reset, then a drain in which every destination spends exactly
-       the credits it holds and every lane walks at one node per cycle
+       the credits it holds and every lane walks at one node per cycle, and
+       the stall count for every pair of lane and destination
    * - Base runs
      - ``random_dest``, ``walk_pause``, ``core_reset``, ``reset_host``,
        ``registers`` and ``scaler`` on the ECO revision
+
+For the stall count, the pricing cluster stops returning credits and
+draining, and each lane walks a long list to a destination that no other lane
+uses. The lane's ``EVENTS`` count must grow by exactly the credits that the
+destination held, the entries of the destination queue and the entries of the
+lane's crossbar FIFO, as Flow control and throughput gives them, and then stay.
+A crossbar credit or a queue entry that is lost leaves the count short.
+
+Both runs fail the stall count on the RTL of commit 778cda0 (``make
+eco-sim``). Every lane stops two events short on every destination, 80 events
+beyond the credits held where 82 are due, because the queue admits 64 events
+in all, 62 in its memory and 2 in its output stage. The failing check stays in
+both runs until the queue or this specification is changed.
 
 The other base runs (``held_write_reset``, ``list_reuse``, ``credit_gaps``
 and ``random``) also pass on the ECO revision with ``make eco-sim
