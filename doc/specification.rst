@@ -293,10 +293,11 @@ Destination queues and credits
 Each destination arbiter grants one lane per cycle, round-robin among the
 lanes whose FIFO head is for that destination, and only while the queue reports
 room for one more event. The room signal is registered and keeps a margin for
-the event already in flight to the queue. A queue holds 64 events in its
-memory and 2 in its output stage. The output stage keeps the queue memory off
-the path to the port, and it also means the queue never reads an entry in the
-cycle in which that entry is written.
+the event already in flight to the queue. A queue holds 64 events in all,
+counting the two in its output stage, so two words of its memory are never
+used. The output stage keeps the queue memory off the path to the port, and
+it also means the queue never reads an entry in the cycle in which that entry
+is written.
 
 Each destination sends at most one event per cycle while it holds a credit
 from the pricing cluster. Credits are registered on entry, so a credit
@@ -1185,11 +1186,11 @@ destination held, the entries of the destination queue and the entries of the
 lane's crossbar FIFO, as Flow control and throughput gives them, and then stay.
 A crossbar credit or a queue entry that is lost leaves the count short.
 
-Both runs fail the stall count on the RTL of commit 778cda0 (``make
-eco-sim``). Every lane stops two events short on every destination, 80 events
-beyond the credits held where 82 are due, because the queue admits 64 events
-in all, 62 in its memory and 2 in its output stage. The failing check stays in
-both runs until the queue or this specification is changed.
+The stall count showed that a queue admits 64 events in all, 62 in its
+memory and 2 in its output stage, where this specification had given 64 in
+memory and 2 more in the stage. No requirement sets the depth, and the RTL of
+release 1.0 holds 64, so the section Destination queues and credits now gives
+64 in all. The stall count checks that figure on both runs.
 
 The other base runs (``held_write_reset``, ``list_reuse``, ``credit_gaps``
 and ``random``) also pass on the ECO revision with ``make eco-sim

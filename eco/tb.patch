@@ -40,7 +40,7 @@ diff -ruN a/tb/sxe_tb_halt.svh b/tb/sxe_tb_halt.svh
 +  localparam int STALL_NODE_BASE = 2024;
 +  localparam int STALL_HEAD_BASE = 240;
 +  localparam int STALL_LENGTH = 300;
-+  localparam int QUEUE_ENTRIES = 64 + 2;  // queue memory and output stage
++  localparam int QUEUE_ENTRIES = 64;  // queue memory and output stage together
 +  localparam int CROSSBAR_ENTRIES = 16;
 +
 +  // halt lists of each test, by head index
