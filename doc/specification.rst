@@ -293,10 +293,11 @@ Destination queues and credits
 Each destination arbiter grants one lane per cycle, round-robin among the
 lanes whose FIFO head is for that destination, and only while the queue reports
 room for one more event. The room signal is registered and keeps a margin for
-the event already in flight to the queue. A queue holds 64 events in its
-memory and 2 in its output stage. The output stage keeps the queue memory off
-the path to the port, and it also means the queue never reads an entry in the
-cycle in which that entry is written.
+the event already in flight to the queue. A queue holds 64 events in all,
+counting the two in its output stage, so two words of its memory are never
+used. The output stage keeps the queue memory off the path to the port, and
+it also means the queue never reads an entry in the cycle in which that entry
+is written.
 
 Each destination sends at most one event per cycle while it holds a credit
 from the pricing cluster. Credits are registered on entry, so a credit
@@ -1158,9 +1159,10 @@ expects ``CONFIG.HALTED_SERIES`` to read 1. Its runs are listed in
      - The halted-leg workload and its ``legs_walked_per_lane_cycle``
    * - ``test=halt_lists``
      - A halted bit at each position of lists of 1, 2 and 3 nodes and on
-       every leg, latency with 0 to 4 leading halted legs, one node read per
-       cycle on bursts with dropped legs, and dropped legs under credit pauses
-       and host node writes
+       every leg, latency with 0 to 7 leading halted legs of 8 on every lane,
+       no event from a message of 4 or 8 halted legs, one node read per cycle
+       on bursts with dropped legs, dropped legs under credit pauses and host
+       node writes, and the stall count with each lane on its own destination
    * - ``test=halt_flags``
      - Set, read, clear and set again per lane, writes of 0, a clear during a
        run of dropped legs, a drop swept across a clear, both resets and an
@@ -1171,10 +1173,24 @@ expects ``CONFIG.HALTED_SERIES`` to read 1. Its runs are listed in
    * - ``test=halt_random``
      - A long random run with drops, halts changed in traffic, flag clears and
        a core reset, then a drain in which every destination spends exactly
-       the credits it holds and every lane walks at one node per cycle
+       the credits it holds and every lane walks at one node per cycle, and
+       the stall count for every pair of lane and destination
    * - Base runs
      - ``random_dest``, ``walk_pause``, ``core_reset``, ``reset_host``,
        ``registers`` and ``scaler`` on the ECO revision
+
+For the stall count, the pricing cluster stops returning credits and
+draining, and each lane walks a long list to a destination that no other lane
+uses. The lane's ``EVENTS`` count must grow by exactly the credits that the
+destination held, the entries of the destination queue and the entries of the
+lane's crossbar FIFO, as Flow control and throughput gives them, and then stay.
+A crossbar credit or a queue entry that is lost leaves the count short.
+
+The stall count showed that a queue admits 64 events in all, 62 in its
+memory and 2 in its output stage, where this specification had given 64 in
+memory and 2 more in the stage. No requirement sets the depth, and the RTL of
+release 1.0 holds 64, so the section Destination queues and credits now gives
+64 in all. The stall count checks that figure on both runs.
 
 The other base runs (``held_write_reset``, ``list_reuse``, ``credit_gaps``
 and ``random``) also pass on the ECO revision with ``make eco-sim
