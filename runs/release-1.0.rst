@@ -132,3 +132,30 @@ Not checked or still open
   that the lane's synchronized reset already covers, and the load condition of
   ``node_write_address``.
 - The run's shell kept its HOME. CI runs with an empty HOME.
+
+After the release
+-----------------
+
+Commit 3ba84df extends the ECO bench. ``test=halt_lists`` checks the latency
+rule exactly for 0 to 7 leading halted legs of a list of eight on every lane,
+and both it and ``test=halt_random`` stall each destination and count the
+events that each lane passes into it, which must equal the credits held, the
+queue's entries and the crossbar FIFO's 16. A crossbar credit lost once after
+a dropped leg, planted in a scratch copy of the RTL, left the count one short.
+Against the RTL the count first came out two short of the 66 queue entries
+that the specification gave. The queue holds 64 events in all, 62 in its
+memory and 2 in its output stage, and no requirement sets the depth, so the
+specification was corrected to 64 and the bench expects that.
+
+The run ``eco-bench-1`` (``signoff run signoff/margilan_sxe_eco.toml --only
+lock,design,bench,coverage,mutants -j 6`` in the working checkout of commit
+3ba84df) passed::
+
+    PASS  coverage     3 of 3 items passed, 308 s
+    PASS  bench        16 of 16 items passed, 308 s
+    PASS  mutants      2 of 2 items passed, 596 s
+
+Lines and branches stay at 100%, mutants at 96.7% and 95.0% with the same
+two survivors, and the longest bench run now takes 108,935 cycles. The other
+checks of the release were not run again, since the RTL and the layouts did
+not change.

@@ -374,4 +374,6 @@ eco-signoff-1   ``runs/signoff-5.rst``: the ECO revision's sign-off run,
                 SIGNOFF PASS
 release-1.0     ``runs/release-1.0.rst``: the release run of both revisions
                 under the release bars, SIGNOFF PASS, own checks and hand-off
+eco-bench-1     ``runs/release-1.0.rst``: the ECO bench's latency and
+                stall-count checks after the release, the queue depth
 ==============  ================================================================
