@@ -33,9 +33,10 @@ $(SYNTHESIS) lint --top $(1) --rules chip --no-latches --no-async --rising-only 
 endef
 
 # simulation
-# $(1) file list, $(2) bench top, $(3) log, $(4) plusargs
+# $(1) file list, $(2) bench top, $(3) log, $(4) plusargs. The simulator takes every core unless told otherwise.
+SIM_THREADS ?= 4
 define run_simulation
-$(SIMULATOR) sim -f $(1) --top $(2) --seed 1 $(4) 2>&1 | tee $(3)
+$(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) 2>&1 | tee $(3)
 endef
 
 # equivalence of a netlist to the RTL
