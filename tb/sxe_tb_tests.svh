@@ -6,6 +6,11 @@
   localparam int SHORT_HEAD = 48;
   localparam int LOOP_LENGTH = 48;
 
+  // length of the stall count's lists, and the events that a stalled destination and a lane's crossbar FIFO hold
+  localparam int STALL_LENGTH = 300;
+  localparam int QUEUE_ENTRIES = 64;  // queue memory and output stage together
+  localparam int CROSSBAR_ENTRIES = 16;
+
   // report progress
   always begin
     #(4000.0 * core_period);
@@ -112,15 +117,15 @@
   endtask
 
   // give every lane a two-node loop per destination, with a long and a short list over it
-  task automatic load_loops();
+  task automatic load_loops(int length = LOOP_LENGTH);
     int first;
-    note("random_dest: loading a two-node loop per lane and destination");
+    note($sformatf("loading a two-node loop per lane and destination, long lists of %0d nodes", length));
     for (int lane = 0; lane < lanes; lane++) begin
       for (int port = 0; port < DESTINATIONS; port++) begin
         first = 256 * lane + 128 + 2 * port;
         write_node(lane, first, make_node(11'(first + 1), rng.word() >> 16, 3'(port), 4'(rng.below(16)), 4'(rng.below(4)), 1'b0));
         write_node(lane, first + 1, make_node(11'(first), rng.word() >> 16, 3'(port), 4'(rng.below(16)), 4'(rng.below(4)), 1'b0));
-        write_head(lane, LOOP_HEAD + port, 11'(first), LOOP_LENGTH, int'(rng.below(32)));
+        write_head(lane, LOOP_HEAD + port, 11'(first), length, int'(rng.below(32)));
         write_head(lane, SHORT_HEAD + port, 11'(first), 2, int'(rng.below(32)));
       end
     end
@@ -1061,4 +1066,54 @@
     end
     send_gap_percent = 0;
     note($sformatf("random: %0d core resets", resets));
+
+    // count what each lane passes into a stalled destination, for every lane and destination
+    check_crossbar_credits("random", '{0, 1, 2, 3, 4, 5, 6, 7});
+    check_status("random end");
+  endtask
+
+  // count the events that each lane passes into a stalled destination before its walk stops
+  // The cluster returns no credit and drains nothing, so lane L sends the credits that destination
+  // (L + offset) holds, then fills that queue and its own crossbar FIFO and stops. A lost crossbar credit
+  // or queue entry leaves the count short. Lanes go to different destinations, so each fills its own.
+  task automatic check_crossbar_credits(string label, int offsets[$]);
+    int held[DESTINATIONS];
+    logic [31:0] start[MAX_LANES];
+    logic [31:0] stopped[MAX_LANES];
+    logic [31:0] later;
+    int port;
+    int expected;
+    load_loops(STALL_LENGTH);
+    foreach (offsets[i]) begin
+      note($sformatf("%s: events into stalled destinations, lane L to destination L + %0d", label, offsets[i]));
+      for (port = 0; port < DESTINATIONS; port++) begin
+        slot_percent[port] = 0;
+        drain_percent[port] = 0;
+      end
+      core_cycles(4);
+      for (port = 0; port < DESTINATIONS; port++) held[port] = credits_in_block[port];
+      for (int lane = 0; lane < lanes; lane++) host_read(status_address(lane, 'h08), start[lane]);
+      for (int lane = 0; lane < lanes; lane++) send(lane, LOOP_HEAD + (lane + offsets[i]) % DESTINATIONS, random_price());
+
+      // read the counts once the walks have stopped, and again to see that they stay
+      core_cycles(CREDIT_LIMIT + QUEUE_ENTRIES + CROSSBAR_ENTRIES + 100);
+      for (int lane = 0; lane < lanes; lane++) host_read(status_address(lane, 'h08), stopped[lane]);
+      core_cycles(100);
+      for (int lane = 0; lane < lanes; lane++) begin
+        port = (lane + offsets[i]) % DESTINATIONS;
+        expected = held[port] + QUEUE_ENTRIES + CROSSBAR_ENTRIES;
+        host_read(status_address(lane, 'h08), later);
+        if (later != stopped[lane])
+          fail($sformatf("%s: lane %0d still sends into stalled destination %0d (EVENTS %0d, then %0d)", label, lane,
+                         port, stopped[lane] - start[lane], later - start[lane]));
+        else if (int'(stopped[lane] - start[lane]) != expected)
+          fail($sformatf({"%s: lane %0d passed %0d events into stalled destination %0d, expected %0d ",
+                          "(%0d credits held, %0d queue entries, %0d crossbar FIFO entries)"}, label, lane,
+                         stopped[lane] - start[lane], port, expected, held[port], QUEUE_ENTRIES, CROSSBAR_ENTRIES));
+      end
+
+      // release the destinations and check every event
+      for (port = 0; port < DESTINATIONS; port++) cluster_default(port);
+      wait_idle(4000, label);
+    end
   endtask
