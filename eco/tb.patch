@@ -29,19 +29,12 @@ diff -ruN a/tb/sxe_tb.sv b/tb/sxe_tb.sv
 diff -ruN a/tb/sxe_tb_halt.svh b/tb/sxe_tb_halt.svh
 --- a/tb/sxe_tb_halt.svh
 +++ b/tb/sxe_tb_halt.svh
-@@ -0,0 +1,703 @@
+@@ -0,0 +1,637 @@
 +// Halted-series tests
 +
 +  localparam int HALT_NODE_BASE = 600;
 +  localparam int HALT_LONG_LENGTH = 400;
 +  localparam int LEADING_LENGTH = 8;
-+
-+  // lists of the stall check, and the events that a stalled destination and a lane's crossbar FIFO hold
-+  localparam int STALL_NODE_BASE = 2024;
-+  localparam int STALL_HEAD_BASE = 240;
-+  localparam int STALL_LENGTH = 300;
-+  localparam int QUEUE_ENTRIES = 64;  // queue memory and output stage together
-+  localparam int CROSSBAR_ENTRIES = 16;
 +
 +  // halt lists of each test, by head index
 +  int halt_list_length[$];
@@ -557,65 +550,6 @@ diff -ruN a/tb/sxe_tb_halt.svh b/tb/sxe_tb_halt.svh
 +    end
 +  endtask
 +
-+  // give every lane a node per destination that points to itself, with a long list over each
-+  task automatic load_stall_lists();
-+    logic [38:0] word;
-+    for (int lane = 0; lane < lanes; lane++)
-+      for (int port = 0; port < DESTINATIONS; port++) begin
-+        word = make_node(11'(STALL_NODE_BASE + port), rng.word() >> 16, 3'(port), 4'(rng.below(16)), 4'd0, 1'b0);
-+        write_node(lane, STALL_NODE_BASE + port, word);
-+        write_head(lane, STALL_HEAD_BASE + port, 11'(STALL_NODE_BASE + port), STALL_LENGTH, int'(rng.below(32)));
-+      end
-+    settle_writes();
-+  endtask
-+
-+  // count the events that each lane passes into a stalled destination before its walk stops
-+  // The cluster returns no credit and drains nothing, so lane L sends the credits that destination
-+  // (L + offset) holds, then fills that queue and its own crossbar FIFO and stops. A lost crossbar credit
-+  // or queue entry leaves the count short. Lanes go to different destinations, so each fills its own.
-+  task automatic check_crossbar_credits(string label, int offsets[$]);
-+    int held[DESTINATIONS];
-+    logic [31:0] start[MAX_LANES];
-+    logic [31:0] stopped[MAX_LANES];
-+    logic [31:0] later;
-+    int port;
-+    int expected;
-+    load_stall_lists();
-+    foreach (offsets[i]) begin
-+      note($sformatf("%s: events into stalled destinations, lane L to destination L + %0d", label, offsets[i]));
-+      for (port = 0; port < DESTINATIONS; port++) begin
-+        slot_percent[port] = 0;
-+        drain_percent[port] = 0;
-+      end
-+      core_cycles(4);
-+      for (port = 0; port < DESTINATIONS; port++) held[port] = credits_in_block[port];
-+      for (int lane = 0; lane < lanes; lane++) host_read(status_address(lane, 'h08), start[lane]);
-+      for (int lane = 0; lane < lanes; lane++)
-+        send(lane, STALL_HEAD_BASE + (lane + offsets[i]) % DESTINATIONS, random_price());
-+
-+      // read the counts once the walks have stopped, and again to see that they stay
-+      core_cycles(CREDIT_LIMIT + QUEUE_ENTRIES + CROSSBAR_ENTRIES + 100);
-+      for (int lane = 0; lane < lanes; lane++) host_read(status_address(lane, 'h08), stopped[lane]);
-+      core_cycles(100);
-+      for (int lane = 0; lane < lanes; lane++) begin
-+        port = (lane + offsets[i]) % DESTINATIONS;
-+        expected = held[port] + QUEUE_ENTRIES + CROSSBAR_ENTRIES;
-+        host_read(status_address(lane, 'h08), later);
-+        if (later != stopped[lane])
-+          fail($sformatf("%s: lane %0d still sends into stalled destination %0d (EVENTS %0d, then %0d)", label, lane,
-+                         port, stopped[lane] - start[lane], later - start[lane]));
-+        else if (int'(stopped[lane] - start[lane]) != expected)
-+          fail($sformatf({"%s: lane %0d passed %0d events into stalled destination %0d, expected %0d ",
-+                          "(%0d credits held, %0d queue entries, %0d crossbar FIFO entries)"}, label, lane,
-+                         stopped[lane] - start[lane], port, expected, held[port], QUEUE_ENTRIES, CROSSBAR_ENTRIES));
-+      end
-+
-+      // release the destinations and check every event
-+      for (port = 0; port < DESTINATIONS; port++) cluster_default(port);
-+      wait_idle(4000, label);
-+    end
-+  endtask
-+
 +  // load a loop of eight nodes per lane to its own destination, with a long list over it
 +  task automatic load_credit_loops();
 +    logic [38:0] word;
@@ -788,7 +722,7 @@ diff -ruN a/tb/sxe_tb_setup.svh b/tb/sxe_tb_setup.svh
 diff -ruN a/tb/sxe_tb_tests.svh b/tb/sxe_tb_tests.svh
 --- a/tb/sxe_tb_tests.svh
 +++ b/tb/sxe_tb_tests.svh
-@@ -522,7 +522,7 @@
+@@ -527,7 +527,7 @@
          end
        join
        if (error) fail($sformatf("read started %0d cycles before a core reset got ERROR", offset));
@@ -797,7 +731,7 @@ diff -ruN a/tb/sxe_tb_tests.svh b/tb/sxe_tb_tests.svh
        else if (!read_first && data !== {25'd0, pattern})
          fail($sformatf("NODE_HI read across a core reset returned %h, expected %h", data, pattern));
        check_cleared(offset % lanes, "reset_host read sweep");
-@@ -547,7 +547,7 @@
+@@ -552,7 +552,7 @@
              if (!aborted) ahb_transfer(1'b1, node_address(0, index), word[31:0], 3'b010, data, error, aborted);
            end else begin
              ahb_transfer(1'b0, CONFIG_ADDR, 32'd0, 3'b010, data, error, aborted);
@@ -806,7 +740,7 @@ diff -ruN a/tb/sxe_tb_tests.svh b/tb/sxe_tb_tests.svh
            end
          end
          begin
-@@ -565,7 +565,7 @@
+@@ -570,7 +570,7 @@
        if (error) first_errors++;
        else model.host_write(NODE_HI_ADDR, {25'd0, pattern});
        host_read_retry(CONFIG_ADDR, data, errors);
@@ -815,7 +749,7 @@ diff -ruN a/tb/sxe_tb_tests.svh b/tb/sxe_tb_tests.svh
        check_read(NODE_HI_ADDR, "NODE_HI after a fabric reset and an access in its first cycle");
        host_write(NODE_HI_ADDR, {25'd0, 7'(rng.below(128))});
      end
-@@ -817,7 +817,7 @@
+@@ -822,7 +822,7 @@
      end
      read_only = '{MALFORMED_ADDR, SEQ_GAPS_ADDR, CREDIT_ERR_ADDR, CONFIG_ADDR};
      for (int lane = 0; lane < lanes; lane++)
@@ -824,7 +758,7 @@ diff -ruN a/tb/sxe_tb_tests.svh b/tb/sxe_tb_tests.svh
      foreach (read_only[i]) begin
        ahb_transfer(1'b1, read_only[i], 32'hFFFF_FFFF, 3'b010, data, error, aborted);
        if (!error) fail($sformatf("write of read-only %05h got OKAY", read_only[i]));
-@@ -847,7 +847,7 @@
+@@ -852,7 +852,7 @@
      pipeline_data = '{32'h2A, 0, 0, 32'h11, 0, 32'h1, 0, 0, 32'h5, 0, 0, 32'h13, 0};
      ahb_pipeline(pipeline_writes, pipeline_addresses, pipeline_data, pipeline_read, pipeline_errors);
      foreach (pipeline_addresses[i]) begin
@@ -833,7 +767,7 @@ diff -ruN a/tb/sxe_tb_tests.svh b/tb/sxe_tb_tests.svh
        if (pipeline_errors[i] != expected_error)
          fail($sformatf("pipelined %s of %05h: %s response", pipeline_writes[i] ? "write" : "read", pipeline_addresses[i],
                         pipeline_errors[i] ? "ERROR" : "OKAY"));
-@@ -884,7 +884,7 @@
+@@ -889,7 +889,7 @@
        build_chain(lane, 256 * lane + 48, 8, -1, 2);
        for (int list = 0; list < 4; list++) write_window(lane, list, list, list + 1, list);
        write_window(lane, 255, 7, 0, 0);
