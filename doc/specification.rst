@@ -308,6 +308,21 @@ limits the pool to 127 per destination. When a queue fills, its arbiter stops
 granting, the lanes behind it stop on crossbar credits, and their walks pause.
 No event is dropped.
 
+Stall count
+-----------
+
+The credits and entries above are checked by an exact count of the events
+that a lane passes into a stalled destination. The pricing cluster stops
+returning credits and draining, and each lane walks a long list to a
+destination that no other lane uses. The lane's ``EVENTS`` count must grow by
+exactly the credits that the destination held, plus the 64 events of the
+destination queue and the 16 entries of the lane's crossbar FIFO, and then
+stay. A crossbar credit or a queue entry that is lost leaves the count short.
+
+The base bench makes this count at the end of ``test=random``, after the run's
+random traffic and core resets, for every pair of lane and destination (lane
+L to destination L + k, for k from 0 to 7).
+
 Throughput
 ----------
 
@@ -1179,18 +1194,14 @@ expects ``CONFIG.HALTED_SERIES`` to read 1. Its runs are listed in
      - ``random_dest``, ``walk_pause``, ``core_reset``, ``reset_host``,
        ``registers`` and ``scaler`` on the ECO revision
 
-For the stall count, the pricing cluster stops returning credits and
-draining, and each lane walks a long list to a destination that no other lane
-uses. The lane's ``EVENTS`` count must grow by exactly the credits that the
-destination held, the entries of the destination queue and the entries of the
-lane's crossbar FIFO, as Flow control and throughput gives them, and then stay.
-A crossbar credit or a queue entry that is lost leaves the count short.
+The stall count in ``test=halt_lists`` and ``test=halt_random`` is the base
+bench's, as given in Stall count under Flow control and throughput.
 
 The stall count showed that a queue admits 64 events in all, 62 in its
 memory and 2 in its output stage, where this specification had given 64 in
 memory and 2 more in the stage. No requirement sets the depth, and the RTL of
 release 1.0 holds 64, so the section Destination queues and credits now gives
-64 in all. The stall count checks that figure on both runs.
+64 in all. The stall count checks that figure in both revisions.
 
 The other base runs (``held_write_reset``, ``list_reuse``, ``credit_gaps``
 and ``random``) also pass on the ECO revision with ``make eco-sim
