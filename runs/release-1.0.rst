@@ -137,25 +137,31 @@ After the release
 -----------------
 
 Commit 3ba84df extends the ECO bench. ``test=halt_lists`` checks the latency
-rule exactly for 0 to 7 leading halted legs of a list of eight on every lane,
-and both it and ``test=halt_random`` stall each destination and count the
-events that each lane passes into it, which must equal the credits held, the
-queue's entries and the crossbar FIFO's 16. A crossbar credit lost once after
-a dropped leg, planted in a scratch copy of the RTL, left the count one short.
-Against the RTL the count first came out two short of the 66 queue entries
-that the specification gave. The queue holds 64 events in all, 62 in its
-memory and 2 in its output stage, and no requirement sets the depth, so the
-specification was corrected to 64 and the bench expects that.
+rule exactly for 0 to 7 leading halted legs of a list of eight on every lane.
+It and ``test=halt_random`` also stall each destination and count the events
+that each lane passes into it, which must equal the credits held, the queue's
+entries and the crossbar FIFO's 16. Against the RTL the count first came out
+two short of the 66 queue entries that the specification gave. The queue
+holds 64 events in all, 62 in its memory and 2 in its output stage, and no
+requirement sets the depth, so the specification was corrected to 64 and the
+bench expects that.
 
-The run ``eco-bench-1`` (``signoff run signoff/margilan_sxe_eco.toml --only
-lock,design,bench,coverage,mutants -j 6`` in the working checkout of commit
-3ba84df) passed::
+Commit 136a907 moves the count into the base bench, at the end of
+``test=random`` for all eight offsets between lane and destination, and the
+ECO bench calls the same task. In scratch copies of the RTL, a crossbar credit
+lost once and a queue that holds 63 events each left the count one short, and
+the base bench had passed both before. In the ECO bench, a credit lost once
+after a dropped leg did the same.
 
-    PASS  coverage     3 of 3 items passed, 308 s
-    PASS  bench        16 of 16 items passed, 308 s
-    PASS  mutants      2 of 2 items passed, 596 s
+The runs ``bench-2`` (base) and ``eco-bench-2`` (ECO) ran ``signoff run ...
+--only lock,design,bench,coverage,mutants`` at commits d2e8ea3 and 136a907,
+which hold the same sources. Both passed::
 
-Lines and branches stay at 100%, mutants at 96.7% and 95.0% with the same
-two survivors, and the longest bench run now takes 108,935 cycles. The other
-checks of the release were not run again, since the RTL and the layouts did
-not change.
+    bench-2      PASS  bench 16 of 16, coverage 3 of 3, mutants 2 of 2
+    eco-bench-2  PASS  bench 16 of 16, coverage 3 of 3, mutants 2 of 2
+
+Lines and branches stay at 100% in both, mutants at 96.7% and 95.0% with the
+same two survivors, and the longest bench run takes 46,014 cycles in the base
+and 108,935 in the ECO revision. An earlier run of the ECO configuration,
+``eco-bench-1`` at commit 3ba84df, passed the same way. The other checks of the
+release were not run again, since the RTL and the layouts did not change.
