@@ -153,11 +153,11 @@ lost once and a queue that holds 63 events each left the count one short, and
 the base bench had passed both before. In the ECO bench, a credit lost once
 after a dropped leg did the same.
 
-The runs ``bench-2`` (base) and ``eco-bench-2`` (ECO) ran ``signoff run ...
+The runs ``base-bench-1`` (base) and ``eco-bench-2`` (ECO) ran ``signoff run ...
 --only lock,design,bench,coverage,mutants`` at commits d2e8ea3 and 136a907,
 which hold the same sources. Both passed::
 
-    bench-2      PASS  bench 16 of 16, coverage 3 of 3, mutants 2 of 2
+    base-bench-1 PASS  bench 16 of 16, coverage 3 of 3, mutants 2 of 2
     eco-bench-2  PASS  bench 16 of 16, coverage 3 of 3, mutants 2 of 2
 
 Lines and branches stay at 100% in both, mutants at 96.7% and 95.0% with the

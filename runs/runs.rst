@@ -376,6 +376,6 @@ release-1.0     ``runs/release-1.0.rst``: the release run of both revisions
                 under the release bars, SIGNOFF PASS, own checks and hand-off
 eco-bench-1     ``runs/release-1.0.rst``: the ECO bench's latency and
                 stall-count checks after the release, the queue depth
-bench-2,        ``runs/release-1.0.rst``: the stall count in both benches
+base-bench-1,   ``runs/release-1.0.rst``: the stall count in both benches
 eco-bench-2
 ==============  ================================================================
