@@ -6,6 +6,9 @@ import re
 import sys
 from collections import defaultdict
 
+sys.dont_write_bytecode = True
+from spare_cells import find_spares, kit_lefs, port_bit, read_lef
+
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB[0-9]|CKBUF)")
@@ -307,12 +310,20 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--listing", help="file for the full listing, flop by flop")
     parser.add_argument("--summary", help="file with one line per chain: number, length, inverted")
+    parser.add_argument("--lef", action="append", help="cell LEF file, once a file (default: the kit's)")
     arguments = parser.parse_args()
 
     print(f"scan chains: reading {arguments.netlist}", flush=True)
     netlist = read_netlist(arguments.netlist, arguments.top)
     print(f"scan chains: {len(netlist.cells)} cells", flush=True)
     clock_of = make_clock_finder(netlist)
+
+    # find the unused spares by their connections
+    masters = read_lef(arguments.lef or kit_lefs())
+    shared = {net for net in netlist.loads if port_bit(net, netlist.ports)}
+    shared |= set(netlist.assigned_from) | set(netlist.assign_driver)
+    spares, spare_ties = find_spares(netlist.cells, netlist.pins, masters, shared)
+    print(f"scan chains: {len(spares)} unused spares and {len(spare_ties)} spare tie cells", flush=True)
 
     # trace every chain
     chains = [trace_chain(netlist, number, clock_of) for number in range(arguments.chains)]
@@ -332,11 +343,15 @@ def main():
             failures += 1
 
     # account for every storage cell
+    # An unused spare flop has D, SI and SE tied and QN open, so it belongs on no chain. A used one is design logic.
     chained = {flop[0] for chain in chains for flop in chain["flops"]}
-    scan_flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)]
-    plain_flops = [name for name, cell in netlist.cells.items() if PLAIN_FLOP.match(cell)]
+    storage = {name: cell for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell)}
+    spare_flops = [name for name in storage if name in spares]
+    scan_flops = [name for name, cell in storage.items() if SCAN_FLOP.match(cell) and name not in spares]
+    plain_flops = [name for name, cell in storage.items() if PLAIN_FLOP.match(cell) and name not in spares]
     left_out = [name for name in scan_flops if name not in chained]
-    print(f"scan chains: {len(chained)} of {len(scan_flops)} scan flops on chains, {len(plain_flops)} flops without scan")
+    print(f"scan chains: {len(chained)} of {len(scan_flops)} scan flops on chains, {len(plain_flops)} flops without scan, "
+          f"{len(spare_flops)} unused spare flops left out")
     for name in (left_out + plain_flops)[:20]:
         print(f"scan chains: not on a chain: {name} ({netlist.cells[name]})")
     failures += len(left_out) + len(plain_flops)

@@ -1,0 +1,136 @@
+# Spare cell rule for netlists read as text
+
+import glob
+import os
+import re
+from collections import defaultdict
+
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.kind = ""
+        self.pins = {}
+
+    def is_tie(self):
+        return self.kind in ("CORE TIEHIGH", "CORE TIELOW")
+
+    def inputs(self):
+        return [pin for pin, (direction, use) in self.pins.items()
+                if direction in ("INPUT", "INOUT") and use in ("SIGNAL", "CLOCK")]
+
+    def outputs(self):
+        return [pin for pin, (direction, use) in self.pins.items()
+                if direction in ("OUTPUT", "INOUT") and use in ("SIGNAL", "CLOCK")]
+
+    def is_clock(self, pin):
+        return self.pins.get(pin, ("", ""))[1] == "CLOCK"
+
+
+# Find the kit's cell and macro LEFs when no list is given
+def kit_lefs():
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        raise SystemExit("spare cells: FLOW_HOME is not set, so the kit's LEF files cannot be found")
+    folder = os.path.join(flow_home, "platforms", "asap7", "lef")
+    paths = sorted(glob.glob(os.path.join(folder, "asap7sc7p5t_28_*_1x_*.lef")))
+    paths += sorted(glob.glob(os.path.join(folder, "fake*.lef")))
+    if not paths:
+        raise SystemExit(f"spare cells: no cell LEF files in {folder}")
+    return paths
+
+
+# Read each macro's class and each pin's direction and use
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        master = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = Master(words[1])
+                    masters[master.name] = master
+                elif master is None:
+                    continue
+                elif words[0] == "END" and len(words) > 1 and words[1] == master.name:
+                    master = None
+                elif words[0] == "CLASS" and pin is None:
+                    master.kind = " ".join(words[1:])
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    master.pins[pin] = ("", "SIGNAL")
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif pin is not None and words[0] == "DIRECTION":
+                    master.pins[pin] = (words[1], master.pins[pin][1])
+                elif pin is not None and words[0] == "USE":
+                    master.pins[pin] = (master.pins[pin][0], words[1])
+    if not masters:
+        raise SystemExit("spare cells: the LEF files hold no macros")
+    return masters
+
+
+def port_bit(name, ports):
+    return re.sub(r"\[\d+\]$", "", name) in ports
+
+
+# Find the unused spares and spare tie cells by their connections alone.
+# A net in shared meets a port or an assign. It never counts as a tie net,
+# and on an output it counts as a load, so such a spare is taken as used.
+def find_spares(cells, pins, masters, shared):
+    unknown = sorted({cell for cell in cells.values() if cell not in masters})
+    if unknown:
+        raise SystemExit(f"spare cells: no LEF macro for {', '.join(unknown[:5])}")
+
+    on_net = defaultdict(list)
+    for instance, connections in pins.items():
+        for pin, nets in connections.items():
+            for net in nets:
+                on_net[net].append((instance, pin))
+
+    def driven_by_tie(net):
+        if net in shared:
+            return False
+        drivers = [instance for instance, pin in on_net.get(net, [])
+                   if pin in masters[cells[instance]].outputs()]
+        return bool(drivers) and all(masters[cells[instance]].is_tie() for instance in drivers)
+
+    def single_net(instance, pin):
+        nets = pins[instance].get(pin, [])
+        return nets[0] if len(nets) == 1 else None
+
+    # unused spares
+    unused = set()
+    for instance, cell in cells.items():
+        master = masters[cell]
+        if master.kind != "CORE":
+            continue
+        loaded = False
+        for pin in master.outputs():
+            net = single_net(instance, pin)
+            if net is not None and (net in shared or len(on_net[net]) > 1):
+                loaded = True
+        if loaded:
+            continue
+        inputs = [pin for pin in master.inputs() if not master.is_clock(pin)]
+        if inputs and all(driven_by_tie(single_net(instance, pin)) for pin in inputs):
+            unused.add(instance)
+
+    # tie cells whose every load is an unused spare
+    ties = set()
+    for instance, cell in cells.items():
+        master = masters[cell]
+        if not master.is_tie():
+            continue
+        nets = [single_net(instance, pin) for pin in master.outputs()]
+        nets = [net for net in nets if net is not None]
+        if any(net in shared for net in nets):
+            continue
+        loads = [other for net in nets for other, pin in on_net[net] if other != instance]
+        if all(other in unused for other in loads):
+            ties.add(instance)
+    return unused, ties
