@@ -13,6 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 puts "Check: [file tail $::env(CHECK_DEF)]"
 
 source [file join [file dirname [info script]] verdict.tcl]
+source [file join [file dirname [info script]] .. flow odb_procs.tcl]
 
 proc microns {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
@@ -31,6 +32,23 @@ set aspect [expr {$core_height / $core_width}]
 set target_aspect $::env(CORE_ASPECT_RATIO)
 verdict outline [expr {abs($aspect - $target_aspect) <= 0.1 * $target_aspect}] \
   [format "core %.1f x %.1f um, %.2f:1 against %s:1" $core_width $core_height $aspect $target_aspect]
+
+# Find the unused spares and their tie cells by their connections. They take
+# part in area and keep-outs like any cell, but not in the lane shares or the
+# scan checks. A spare that a change uses is design logic.
+set spare_cells {}
+set spare_count 0
+set spare_tie_count 0
+foreach inst [$block getInsts] {
+  if {[is_unused_spare $inst]} {
+    dict set spare_cells $inst 1
+    incr spare_count
+  } elseif {[is_spare_tie $inst]} {
+    dict set spare_cells $inst 1
+    incr spare_tie_count
+  }
+}
+puts "Check: $spare_count unused spares and $spare_tie_count spare tie cells left out of the lane shares and scan checks"
 
 # Count cells, taps and macros, but no filler or decap
 set cell_area 0.0
@@ -115,10 +133,9 @@ verdict lane_bands [expr {[llength $misplaced] == 0 && [dict size $node_memories
     [dict size $node_memories] $south_top $north_bottom $misplaced]
 
 # Each lane's cells in its own column
-source [file join [file dirname [info script]] .. flow odb_procs.tcl]
 interp recursionlimit {} 100000
 set least_share 90.0
-set members [lane_cells]
+set members [dict filter [lane_cells] script {inst owner} {expr {![dict exists $spare_cells $inst]}}]
 set shares {}
 set short {}
 foreach column [lane_columns] {
@@ -316,7 +333,6 @@ if {$::env(MAX_ROUTING_LAYER) ne "M7"} {
 }
 
 # Scan chains from scan_in to scan_out
-source [file join [file dirname [info script]] .. flow odb_procs.tcl]
 proc passes_through {inst} {
   expr {[llength [signal_inputs $inst]] == 1 && ![string match SDFH* [[$inst getMaster] getName]]}
 }
@@ -382,9 +398,16 @@ proc scan_loads {net} {
   return $found
 }
 
+# An unused spare flop has D, SI and SE tied and QN open, so it belongs on no chain.
 set flops {}
+set spare_flops 0
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[dict exists $spare_cells $inst]} {
+    incr spare_flops
+  } else {
     lappend flops $inst
   }
 }
@@ -468,12 +491,21 @@ for {set number 0} {$number < [llength $expected_clocks]} {incr number} {
   }
   lappend chain_summary $length
 }
-set unchained [expr {[llength $flops] - [dict size $chained]}]
-verdict scan_chains [expr {[llength $chain_faults] == 0 && $unchained == 0}] \
-  "lengths $chain_summary, $unchained flops on no chain; [lrange $chain_faults 0 3]"
+set unchained {}
+foreach inst $flops {
+  if {![dict exists $chained $inst]} {
+    lappend unchained [$inst getName]
+  }
+}
+set detail "lengths $chain_summary, [llength $unchained] flops on no chain, $spare_flops unused spare flops left out"
+if {[llength $chain_faults] > 0 || [llength $unchained] > 0} {
+  append detail "; [concat [lrange $chain_faults 0 3] [lrange $unchained 0 2]]"
+}
+verdict scan_chains [expr {[llength $chain_faults] == 0 && [llength $unchained] == 0}] $detail
 
 # Scan enable through a buffer tree
 set direct 0
+set tied 0
 set widest 0
 foreach inst $flops {
   set net [[$inst findITerm SE] getNet]
@@ -481,10 +513,14 @@ foreach inst $flops {
     incr direct
     continue
   }
+  if {[is_tie_net $net]} {
+    incr tied
+    continue
+  }
   set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
 }
-verdict scan_enable [expr {$direct == 0 && $widest <= 32}] \
-  "$direct scan flops on scan_en or on nothing, largest leaf $widest loads"
+verdict scan_enable [expr {$direct == 0 && $tied == 0 && $widest <= 32}] \
+  "$direct scan flops on scan_en or on nothing, $tied tied, largest leaf $widest loads"
 
 if {$failures > 0} {
   puts "Check: $failures checks failed"
