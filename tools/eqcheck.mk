@@ -13,6 +13,11 @@ EQCHECK_NAME ?= $(basename $(notdir $(EQCHECK_NETLIST)))
 EQCHECK_THREADS ?= 2
 EQCHECK_BUDGET_S ?= 3600
 
+# Flops that carry spare names need a map, one line 'instance register' each, such as
+# 'spare_g13_sdfhx1_1 g_lane[3].u_lane.halted$_DFF_P_'. Without one the search for register relations runs out
+# of budget.
+EQCHECK_REGISTER_MAP ?=
+
 EQCHECK_LIBRARY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_LIBRARIES := $(foreach flavor,LVT SLVT RVT,$(sort $(wildcard $(EQCHECK_LIBRARY_DIR)/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*))) \
     $(foreach macro,fakeram7_2048x39 fakeram7_256x32 fakeregfile_64x64,$(EQCHECK_LIBRARY_DIR)/$(macro).lib)
@@ -25,6 +30,8 @@ EQCHECK_LIBRARIES := $(foreach flavor,LVT SLVT RVT,$(sort $(wildcard $(EQCHECK_L
 eqcheck:
 	@test -f "$(EQCHECK_NETLIST)" || { echo "eqcheck: no netlist at $(EQCHECK_NETLIST)"; exit 1; }
 	@test -d "$(EQCHECK_HINTS)" || { echo "eqcheck: no synthesis stages at $(EQCHECK_HINTS)"; exit 1; }
+	@test -z "$(EQCHECK_REGISTER_MAP)" || test -f "$(EQCHECK_REGISTER_MAP)" \
+	    || { echo "eqcheck: no register map at $(EQCHECK_REGISTER_MAP)"; exit 1; }
 	@mkdir -p $(EQCHECK_DIR)
 	@work=$$(readlink -f $(EQCHECK_DIR))/$(EQCHECK_NAME); \
 	rm -rf $$work; \
@@ -48,6 +55,17 @@ eqcheck:
 	    echo "eqcheck: FAIL, scan_out is still a port of the netlist's copy"; \
 	    exit 1; \
 	fi; \
+	\
+	applied=""; \
+	if [ -n "$(EQCHECK_REGISTER_MAP)" ]; then \
+	    echo "eqcheck: renaming the copy's flops after $(EQCHECK_REGISTER_MAP)"; \
+	    cp $(EQCHECK_REGISTER_MAP) $$work/register_map.txt; \
+	    if ! tclsh tools/eqcheck_register_map.tcl $(EQCHECK_REGISTER_MAP) $$work/inputs/netlist.v $$work/inputs/reference.v; then \
+	        echo "eqcheck: FAIL, the register map does not fit the netlist and the reference"; \
+	        exit 1; \
+	    fi; \
+	    applied=", register map $(EQCHECK_REGISTER_MAP) applied"; \
+	fi; \
 	cp -r $(EQCHECK_HINTS) $$work/inputs/stages; \
 	\
 	libraries=$$(printf "'%s'," $(EQCHECK_LIBRARIES)); \
@@ -61,7 +79,7 @@ eqcheck:
 	grep -h 'Verdict' $$work/run.log | sed 's/.*\] //' || true; \
 	echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s, log in $$work/run.log"; \
 	if [ $$status -ne 0 ]; then \
-	    echo "eqcheck: FAIL"; \
+	    echo "eqcheck: FAIL$$applied"; \
 	    exit 1; \
 	fi; \
-	echo "eqcheck: PASS"
+	echo "eqcheck: PASS$$applied"

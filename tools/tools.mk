@@ -40,8 +40,9 @@ $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) --build-th
 endef
 
 # equivalence of a netlist to the RTL
-# $(1) netlist, and for another RTL than rtl/, $(2) synthesis stages, $(3) RTL sources, $(4) work folder
-EQUIVALENCE_FILES := tools/eqcheck.mk tools/eqcheck_job.yaml tools/eqcheck_reference.tcl
+# $(1) netlist, and for another RTL than rtl/, $(2) synthesis stages, $(3) RTL sources, $(4) work folder,
+# $(5) register map for flops that carry spare names
+EQUIVALENCE_FILES := tools/eqcheck.mk tools/eqcheck_job.yaml tools/eqcheck_reference.tcl tools/eqcheck_register_map.tcl
 define run_equivalence
-$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(1) $(if $(2),EQCHECK_HINTS=$(2) EQCHECK_SOURCES="$(strip $(3))" EQCHECK_DIR=$(4))
+$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(1) $(if $(2),EQCHECK_HINTS=$(2) EQCHECK_SOURCES="$(strip $(3))" EQCHECK_DIR=$(4)) $(if $(5),EQCHECK_REGISTER_MAP=$(5))
 endef
