@@ -172,3 +172,175 @@ proc release_lane_regions {} {
     }
   }
 }
+
+# Give an instance's name as the netlist spells it, without escapes
+proc plain_name {object} {
+  string map {\\ {}} [$object getName]
+}
+
+# Spell a plain name as the database keeps it, with its brackets escaped
+proc escaped_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+# Index every instance by its plain name, once
+proc index_instances {} {
+  set ::instance_index {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::instance_index [plain_name $inst] $inst
+  }
+}
+
+# Find exactly one instance whose plain name matches a glob pattern
+proc find_instance {pattern} {
+  set names [dict keys $::instance_index $pattern]
+  if {[llength $names] != 1} {
+    utl::error FLW 960 "[llength $names] instances match $pattern, not one"
+  }
+  dict get $::instance_index [lindex $names 0]
+}
+
+# Find the instances whose plain names match a glob pattern, sorted by name
+proc find_instances {pattern} {
+  lmap name [lsort -dictionary [dict keys $::instance_index $pattern]] {dict get $::instance_index $name}
+}
+
+proc pin_center {inst pin} {
+  set box [[$inst findITerm $pin] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Trace a clock net up to its port, and give none if a clock gate lies on the way
+proc ungated_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs [signal_inputs $inst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# spare cells
+
+proc is_tie_cell {inst} {
+  string match TIE* [[$inst getMaster] getName]
+}
+
+proc is_clock_pin {iterm} {
+  expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}
+}
+
+# A net that a tie cell drives and no port shares
+proc is_tie_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set driver [driver_of $net]
+  expr {$driver ne "NULL" && [is_tie_cell [$driver getInst]]}
+}
+
+# An unused spare is known by its connections alone, never by its name: every
+# input but the clock is on a tie net, and no output has a load. A spare that
+# a change uses keeps its name and is design logic from then on.
+proc is_unused_spare {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [is_tie_cell $inst]} {
+    return 0
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        return 0
+      }
+    } elseif {[$iterm isInputSignal] && ![is_clock_pin $iterm]} {
+      lappend inputs $iterm
+    }
+  }
+  foreach iterm $inputs {
+    if {![is_tie_net [$iterm getNet]]} {
+      return 0
+    }
+  }
+  expr {[llength $inputs] > 0}
+}
+
+# A spare group's tie cell: every load on its net is an unused spare
+proc is_spare_tie {inst} {
+  if {![is_tie_cell $inst]} {
+    return 0
+  }
+  set net [driven_net $inst]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst && ![is_unused_spare [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# List every unused spare and spare tie cell of the block
+proc unused_spares {} {
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_unused_spare $inst] || [is_spare_tie $inst]} {
+      lappend spares $inst
+    }
+  }
+  return $spares
+}
+
+# Hold the spares to their listing: none lost, resized, swapped or used, and
+# after the clock tree every spare flop on an ungated leaf of its clock
+proc check_spares {stage} {
+  set block [ord::get_db_block]
+  set listing [open $::env(RESULTS_DIR)/spares.txt]
+  set faults {}
+  set count 0
+  set flops 0
+  while {[gets $listing line] >= 0} {
+    lassign $line name master group label x y clock
+    incr count
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name lost"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend faults "$name is [[$inst getMaster] getName], not $master"
+    }
+    if {![is_unused_spare $inst] && ![is_spare_tie $inst]} {
+      lappend faults "$name is no longer unused"
+    }
+    if {$clock ne ""} {
+      incr flops
+      set port [ungated_port [[$inst findITerm CLK] getNet]]
+      if {$port ne $clock} {
+        lappend faults "$name is clocked from '$port', not an ungated leaf of $clock"
+      }
+    }
+  }
+  close $listing
+  if {[llength $faults] > 0} {
+    utl::error FLW 980 "Spares after $stage: [llength $faults] faults, such as [lrange $faults 0 2]"
+  }
+  puts "Spares after $stage: all $count unused and unchanged, $flops flops on ungated leaves"
+}
