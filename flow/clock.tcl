@@ -1,6 +1,8 @@
 # Clock tree preparation
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] odb_procs.tcl]
+check_spares "placement, before the tree"
 
 # Estimate clock wires on M5, where the tree is routed, not on the platform's average
 set_wire_rc -clock -layer M5

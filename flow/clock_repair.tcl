@@ -23,6 +23,13 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: $kept tree buffers kept in $tree_flavour, $swapped swapped to it"
 
+# Hold the spare flops now that the tree reaches them
+set listing [open $::env(RESULTS_DIR)/spares.txt]
+while {[gets $listing line] >= 0} {
+  [$block findInst [lindex $line 0]] setDoNotTouch 1
+}
+close $listing
+
 # Even out the taps of the core clock trunk
 source [file join [file dirname [info script]] clock_balance.tcl]
 
@@ -156,3 +163,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+check_spares "clock tree"

@@ -44,6 +44,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export SPARE_PLACES = $(FLOW_DIR)/eco_places.tcl
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

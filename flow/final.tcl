@@ -3,3 +3,7 @@
 # Give M8 and M9 a resistance, which the platform leaves out and the drop analysis needs
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Count the spares on the routed layout
+source [file join [file dirname [info script]] odb_procs.tcl]
+check_spares "detailed route"

@@ -27,7 +27,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_STAGE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,odb_procs.tcl floorplan.tcl scan_swap.tcl \
   macros.tcl lane_regions.tcl pdn.tcl scan_stitch.tcl pins.tcl scan_enable.tcl place_repair.tcl clock.tcl \
   clock_trunk.tcl clock_balance.tcl clock_repair.tcl scan_reorder.tcl global_route.tcl route_repair.tcl \
-  final.tcl)
+  final.tcl spares.tcl eco_places.tcl)
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG)
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/*.odb $(LAYOUT_RESULTS)/*.def $(LAYOUT_RESULTS)/*.sdc

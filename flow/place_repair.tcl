@@ -50,3 +50,6 @@ puts "Place: [llength $kept] port buffers kept, [llength $bare] of them put back
 # Repair setup on placement parasitics and ideal clocks. Hold waits for the tree.
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# Add the spare cell groups ahead of legalization
+source [file join [file dirname [info script]] spares.tcl]

@@ -13,3 +13,6 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -min
+
+source [file join [file dirname [info script]] odb_procs.tcl]
+check_spares "global route"
