@@ -12,11 +12,6 @@ ECO_LAYOUT_BASE ?= $(LAYOUT_RESULTS)
 ECO_EDIT ?= $(LAYOUT_SCRIPTS)/eco_halted.tcl
 ECO_PLACES ?= $(LAYOUT_SCRIPTS)/eco_places.tcl
 
-# Free sites are counted in this square around each anchor, in um, and the stage stops when more cells are
-# added or moved than the specification allows.
-ECO_SITE_WINDOW ?= 10
-ECO_CELL_LIMIT ?= 300
-
 # The ECO is a variant of the stock flow in a work folder of its own, so its final report, parasitics and GDS
 # come from the flow's own steps.
 ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -28,12 +23,12 @@ ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(abspath $(LAYOUT_SDC))
 
-ECO_STAGE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,odb_procs.tcl eco_procs.tcl eco_sites.tcl eco_stage.tcl)
+ECO_STAGE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,odb_procs.tcl eco_procs.tcl eco_stage.tcl)
 
 # The stage is redone when the base's inputs, the stage's scripts or the edit change.
 ECO_LAYOUT_STAMP := $(call stamp,eco-layout,$(LAYOUT_SDC) $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG) \
   $(ECO_STAGE_SCRIPTS) $(ECO_EDIT) $(ECO_PLACES),$(SYNTH_STAMP) $(LAYOUT_WORK) $(LAYOUT_THREADS) $(ECO_LAYOUT_BASE) \
-  $(ECO_LAYOUT_WORK) $(ECO_LAYOUT_THREADS) $(ECO_SITE_WINDOW) $(ECO_CELL_LIMIT) $(TOOL_VERSIONS))
+  $(ECO_LAYOUT_WORK) $(ECO_LAYOUT_THREADS) $(TOOL_VERSIONS))
 
 .PHONY: eco-layout eco-layout-run
 
@@ -48,11 +43,10 @@ $(ECO_LAYOUT_STAMP): $(SYNTH_STAMP)
 eco-layout-run:
 	@test -f $(ECO_LAYOUT_BASE)/6_final.odb || { echo "eco-layout: FAIL, no routed base in $(ECO_LAYOUT_BASE)"; exit 1; }
 	rm -rf $(ECO_LAYOUT_RESULTS) $(ECO_LAYOUT_REPORTS) $(ECO_LAYOUT_LOGS) $(ECO_LAYOUT_FINAL)/final.* \
-	  $(ECO_LAYOUT_FINAL)/eco_*.txt $(ECO_LAYOUT_FINAL)/scan_chains.txt
+	  $(ECO_LAYOUT_FINAL)/eco_*.txt $(ECO_LAYOUT_FINAL)/scan_chains.txt $(ECO_LAYOUT_FINAL)/spares.txt
 	mkdir -p $(ECO_LAYOUT_RESULTS)
 	@echo "eco-layout: $(if $(ECO_EDIT),edit $(notdir $(ECO_EDIT)),no edit) on $(ECO_LAYOUT_BASE)"
-	$(ECO_LAYOUT_MAKE) ECO_LAYOUT_BASE=$(ECO_LAYOUT_BASE) ECO_EDIT=$(ECO_EDIT) ECO_PLACES=$(ECO_PLACES) \
-	  ECO_SITE_WINDOW=$(ECO_SITE_WINDOW) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
+	$(ECO_LAYOUT_MAKE) ECO_LAYOUT_BASE=$(ECO_LAYOUT_BASE) ECO_BASE_STAGE=6_final ECO_EDIT=$(ECO_EDIT) ECO_PLACES=$(ECO_PLACES) \
 	  RUN_SCRIPT=$(LAYOUT_SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(ECO_LAYOUT_RESULTS)/6_1_fill.odb
 	cp $(ECO_LAYOUT_BASE)/6_final.sdc $(ECO_LAYOUT_RESULTS)/6_1_fill.sdc
@@ -64,9 +58,20 @@ eco-layout-run:
 	  cp $(ECO_LAYOUT_RESULTS)/6_final.$$view $(ECO_LAYOUT_FINAL)/final.$$view; \
 	done
 	cp $(ECO_LAYOUT_RESULTS)/scan_chains_eco.txt $(ECO_LAYOUT_FINAL)/scan_chains.txt
-	cp $(ECO_LAYOUT_REPORTS)/eco_cells.txt $(ECO_LAYOUT_REPORTS)/eco_sites.txt $(ECO_LAYOUT_FINAL)/
-	@cat $(ECO_LAYOUT_REPORTS)/eco_sites.txt
-	@head -n 1 $(ECO_LAYOUT_REPORTS)/eco_cells.txt
+	cp $(ECO_LAYOUT_REPORTS)/eco_cells.txt $(ECO_LAYOUT_RESULTS)/eco_register_map.txt $(ECO_LAYOUT_RESULTS)/spares.txt \
+	  $(ECO_LAYOUT_FINAL)/
+	@head -n 2 $(ECO_LAYOUT_REPORTS)/eco_cells.txt
+
+# Map the edit onto the spares of the base after its clock tree, before anything is routed
+ECO_TRIAL_WORK ?= $(CURDIR)/build/eco/trial
+.PHONY: eco-trial
+
+eco-trial: cts
+	rm -rf $(ECO_TRIAL_WORK)
+	mkdir -p $(ECO_TRIAL_WORK)/results/asap7/margilan_sxe/eco
+	$(ECO_LAYOUT_MAKE) WORK_HOME=$(ECO_TRIAL_WORK) ECO_LAYOUT_BASE=$(ECO_LAYOUT_BASE) ECO_BASE_STAGE=4_cts \
+	  ECO_EDIT=$(ECO_EDIT) ECO_PLACES=$(ECO_PLACES) RUN_SCRIPT=$(LAYOUT_SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=eco_trial run
+	cat $(ECO_TRIAL_WORK)/reports/asap7/margilan_sxe/eco/eco_trial.txt
 
 # Hold the ECO layout to the flow's own gates, as the base
 .PHONY: eco-layout-gate eco-layout-equiv eco-own-checks
@@ -75,11 +80,12 @@ eco-layout-gate: eco-layout
 	$(ECO_LAYOUT_MAKE) GATE_PENDING=$(CURDIR)/signoff/pending GATE_SDC=$(abspath $(LAYOUT_SDC)) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=gate run
 
-# equivalence of the ECO layout's netlist to the patched RTL, with the patched synthesis as hints
+# equivalence of the ECO layout's netlist to the patched RTL, with the patched synthesis as hints and the
+# used spare flops mapped to the registers that they stand for
 ECO_CHECKS_DIR ?= $(CURDIR)/build/eco/checks
 
 eco-layout-equiv: eco-layout eco-synth
-	$(call run_equivalence,$(ECO_LAYOUT_FINAL)/final.v,$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_CHECKS_DIR)/equivalence-layout)
+	$(call run_equivalence,$(ECO_LAYOUT_FINAL)/final.v,$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_CHECKS_DIR)/equivalence-layout,$(ECO_LAYOUT_FINAL)/eco_register_map.txt)
 
 # The project's own checks on the ECO layout. The flow's own targets read the ECO variant's results through
 # these settings.

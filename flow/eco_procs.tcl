@@ -6,38 +6,6 @@ set ::eco_cells {}
 set ::eco_nets {}
 set ::eco_created {}
 
-# Give an instance's name as the netlist spells it, without escapes
-proc plain_name {object} {
-  string map {\\ {}} [$object getName]
-}
-
-# Spell a plain name as the database keeps it, with its brackets escaped
-proc escaped_name {name} {
-  string map {[ \\[ ] \\]} $name
-}
-
-# Index every instance by its plain name, once
-proc index_instances {} {
-  set ::eco_index {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::eco_index [plain_name $inst] $inst
-  }
-}
-
-# Find exactly one instance whose plain name matches a glob pattern
-proc find_instance {pattern} {
-  set names [dict keys $::eco_index $pattern]
-  if {[llength $names] != 1} {
-    utl::error FLW 960 "ECO: [llength $names] instances match $pattern, not one"
-  }
-  dict get $::eco_index [lindex $names 0]
-}
-
-# Find the instances whose plain names match a glob pattern, sorted by name
-proc find_instances {pattern} {
-  lmap name [lsort -dictionary [dict keys $::eco_index $pattern]] {dict get $::eco_index $name}
-}
-
 proc pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -82,18 +50,64 @@ proc eco_net {name} {
   return $net
 }
 
-# Place a new cell centred on a point; legalization later moves it to free sites
-proc eco_cell {master_name name point} {
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    utl::error FLW 962 "ECO: no cell $master_name"
+# spare cells
+
+# Index the unused spares of the routed base by master, each with its place
+proc index_spares {} {
+  set ::spare_pool {}
+  set ::spare_roles {}
+  foreach inst [unused_spares] {
+    if {![is_tie_cell $inst]} {
+      dict lappend ::spare_pool [[$inst getMaster] getName] $inst
+    }
   }
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+}
+
+# Take the unused spare of a master nearest a point, on an ungated leaf of a
+# given clock for a flop, and free its inputs from the tie nets
+proc take_spare {master_name point {clock ""}} {
+  if {![dict exists $::spare_pool $master_name]} {
+    utl::error FLW 962 "ECO: no spare $master_name left"
+  }
   lassign $point x y
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
+  set best ""
+  set best_distance 1e18
+  foreach inst [dict get $::spare_pool $master_name] {
+    if {$clock ne "" && [ungated_port [pin_net $inst CLK]] ne $clock} {
+      continue
+    }
+    lassign [center $inst] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 963 "ECO: no spare $master_name left on $clock"
+  }
+  dict set ::spare_pool $master_name [lsearch -all -inline -not -exact [dict get $::spare_pool $master_name] $best]
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal] && ![is_clock_pin $iterm] && [$iterm getNet] ne "NULL"} {
+      set tie [$iterm getNet]
+      note_net $tie
+      $tie setDoNotTouch 0
+      $iterm disconnect
+      $tie setDoNotTouch 1
+    }
+  }
+  return $best
+}
+
+# Give the edit a cell: the nearest unused spare of the master, which keeps
+# its own name and place. The edit's name for it stays in the index.
+proc eco_cell {master_name name point} {
+  set inst [take_spare $master_name $point]
   lappend ::eco_cells $inst
-  dict set ::eco_index [plain_name $inst] $inst
+  set role [string map {\\ {}} $name]
+  dict set ::instance_index $role $inst
+  dict set ::spare_roles $inst [list $role $point]
   return $inst
 }
 
@@ -106,43 +120,6 @@ proc midpoint {args} {
   }
   list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-}
-
-proc pin_center {inst pin} {
-  set box [[$inst findITerm $pin] getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Trace a clock net up to its port, and give none if a clock gate lies on the way
-proc ungated_port {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms] > 0} {
-      return [[lindex $bterms 0] getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set inputs [signal_inputs $inst]
-    if {[string match ICG* [[$inst getMaster] getName]] || [llength $inputs] != 1} {
-      return ""
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return ""
-}
-
-# Hang a new flop on the clock leaf of a neighbouring register, which must be ungated
-proc join_clock_leaf {flop neighbour} {
-  set leaf [pin_net $neighbour CLK]
-  set port [ungated_port $leaf]
-  if {$port eq ""} {
-    utl::error FLW 963 "ECO: the clock leaf [$leaf getName] of [plain_name $neighbour] is gated or has no port"
-  }
-  eco_connect $flop CLK $leaf
-  puts "ECO: [plain_name $flop] on leaf [$leaf getName] of $port, beside [plain_name $neighbour]"
 }
 
 # scan chain listing
@@ -350,15 +327,23 @@ proc eco_gate {master name point inputs} {
   return $output
 }
 
-# Add a scan flop on a neighbouring register's clock leaf, with its scan
-# enable and an output net of its own, beside it or at a given point
+# Take a spare scan flop on an ungated leaf of a neighbouring register's
+# clock, near it or near a given point, with the neighbour's scan enable
+# and an output net of its own. The spare's leaf stays as the tree built it.
 proc eco_flop {name neighbour {point ""}} {
   if {$point eq ""} {
     set point [center $neighbour]
   }
-  set flop [eco_cell SDFHx1_ASAP7_75t_L [escaped_name $name] $point]
-  join_clock_leaf $flop $neighbour
+  set clock [ungated_port [pin_net $neighbour CLK]]
+  if {$clock eq ""} {
+    utl::error FLW 963 "ECO: [plain_name $neighbour] is not on an ungated leaf"
+  }
+  set flop [take_spare SDFHx1_ASAP7_75t_L $point $clock]
+  lappend ::eco_cells $flop
+  dict set ::instance_index $name $flop
+  dict set ::spare_roles $flop [list $name $point]
   eco_connect $flop SE [pin_net $neighbour SE]
   output_net_of $flop QN
+  puts "ECO: $name on spare [plain_name $flop], leaf [[pin_net $flop CLK] getName] of $clock"
   return $flop
 }

@@ -1,13 +1,15 @@
-# ECO stage on the routed base
+# Metal-only ECO stage on the routed base
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] eco_procs.tcl]
-source [file join [file dirname [info script]] eco_sites.tcl]
 
-# Read the routed base at both corners
+# Read the routed base at both corners. A trial reads the base after its
+# clock tree instead and stops once the edit is mapped onto the spares.
+set stage $::env(ECO_BASE_STAGE)
+set trial [expr {$stage ne "6_final"}]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_LAYOUT_BASE)/6_final.odb
-read_sdc $::env(ECO_LAYOUT_BASE)/6_final.sdc
+read_db $::env(ECO_LAYOUT_BASE)/$stage.odb
+read_sdc $::env(ECO_LAYOUT_BASE)/$stage.sdc
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
@@ -16,15 +18,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 index_instances
-puts "ECO: base [file normalize $::env(ECO_LAYOUT_BASE)/6_final.odb], [llength [$block getInsts]] instances"
+index_spares
+puts "ECO: base [file normalize $::env(ECO_LAYOUT_BASE)/$stage.odb], [llength [$block getInsts]] instances,\
+  [llength [concat {*}[dict values $::spare_pool]]] unused spares"
 
-# Measure the free sites beside the places of the change before anything moves
+# Find the places of the change
 set ::eco_anchors {}
 if {$::env(ECO_PLACES) ne ""} {
   source $::env(ECO_PLACES)
 }
-set window $::env(ECO_SITE_WINDOW)
-measure_free_sites $::eco_anchors $window $::env(REPORTS_DIR)/eco_sites.txt
 
 # Time the base on its extracted wires, to compare at the end
 set corners [lmap corner [sta::corners] {$corner name}]
@@ -42,53 +44,48 @@ proc time_layout {spef} {
   }
   return $figures
 }
-set base_timing [time_layout $::env(RESULTS_DIR)/eco_base.spef]
-
-# Keep every cell's master and place to count the changes, and the
-# base's own filler masters to fill again with
-set before {}
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    dict set fillers $master 1
-  } else {
-    dict set before [$inst getName] [list $master [$inst getLocation] [$inst getOrient]]
-  }
+if {!$trial} {
+  set base_timing [time_layout $::env(RESULTS_DIR)/eco_base.spef]
 }
 
-# Take out the fillers and open an incremental route
+# Count the slew and capacitance misses that placement estimates find in the base
+estimate_parasitics -placement
+set base_slews [sta::max_slew_violation_count]
+set base_capacitances [sta::max_capacitance_violation_count]
+set base_estimate [list [worst_slack -max] [worst_slack -min]]
+
+# Keep every cell's master and place, fill included, to count the changes
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Open an incremental route and apply the edit on spares. The route's
+# settings count the spares, so they read the base's listing.
+file copy -force $::env(ECO_LAYOUT_BASE)/spares.txt $::env(RESULTS_DIR)/spares.txt
 read_chains $::env(ECO_LAYOUT_BASE)/scan_chains_ordered.txt
-remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
-
-# Apply the edit
 if {$::env(ECO_EDIT) ne ""} {
   puts "ECO: edit [file tail $::env(ECO_EDIT)]"
   source $::env(ECO_EDIT)
 } else {
   puts "ECO: no edit"
 }
-puts "ECO: [llength $::eco_cells] new cells, [llength $::eco_nets] nets touched"
+puts "ECO: [llength $::eco_cells] spares used, [llength $::eco_nets] nets touched"
 
-# Buffer the edit's own nets for slew. Every base cell and net is held
-# meanwhile, so repair touches only what the edit made, and the buffers join
-# the edit.
+# Buffer the nets that the edit made or touched for slew on spare buffers.
+# Repair places a buffer where it wants one, the nearest unused spare buffer
+# takes over its pins, and the repair's cell is deleted, until repair adds
+# none. Every cell and every other net is held meanwhile, so nothing is resized.
 set created {}
-foreach net $::eco_created {
+foreach net $::eco_nets {
   dict set created $net 1
 }
-set edit {}
-foreach inst $::eco_cells {
-  dict set edit $inst 1
-}
 set held {}
-set existing {}
 foreach inst [$block getInsts] {
-  dict set existing $inst 1
-  if {![$inst isDoNotTouch] && ![dict exists $edit $inst]} {
+  if {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
@@ -99,41 +96,91 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-estimate_parasitics -placement
-repair_design -slew_margin 10
-set repair_buffers {}
-foreach inst [$block getInsts] {
-  if {![dict exists $existing $inst]} {
-    dict set repair_buffers [plain_name $inst] 1
-    lappend ::eco_cells $inst
-    foreach iterm [$inst getITerms] {
-      note_net [$iterm getNet]
+set buffers 0
+for {set round 1} {$round <= 4} {incr round} {
+  set existing {}
+  foreach inst [$block getInsts] {
+    dict set existing $inst 1
+  }
+  estimate_parasitics -placement
+  repair_design -slew_margin 10
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $existing $inst]} {
+      lappend added $inst
     }
   }
+  if {[llength $added] == 0} {
+    break
+  }
+  foreach inst $added {
+    set master [[$inst getMaster] getName]
+    set inputs [signal_inputs $inst]
+    set output [driven_net $inst]
+    if {[llength $inputs] != 1 || $output eq "NULL" || ![regexp {^(BUF|HB)} $master]} {
+      utl::error FLW 974 "ECO: repair added [plain_name $inst] ($master), which no spare can stand for"
+    }
+    set input [[lindex $inputs 0] getNet]
+    set point [center $inst]
+    odb::dbInst_destroy $inst
+    set spare [take_spare BUFx2_ASAP7_75t_L $point]
+    eco_connect $spare A $input
+    eco_connect $spare Y $output
+    if {![dict exists $created $output]} {
+      dict set created $output 1
+      lappend ::eco_created $output
+    }
+    $spare setDoNotTouch 1
+    lappend ::eco_cells $spare
+    dict set ::spare_roles $spare [list "slew buffer, round $round" $point]
+    incr buffers
+  }
+  puts "ECO: repair round $round put [llength $added] buffers on spares"
 }
+estimate_parasitics -placement
+set slews [sta::max_slew_violation_count]
+set capacitances [sta::max_capacitance_violation_count]
 foreach object $held {
   $object setDoNotTouch 0
 }
-puts "ECO: [llength $::eco_cells] new cells with the repair's buffers"
-
-# Legalize the new cells alone. Every other cell is locked meanwhile and
-# put back to PLACED afterwards, so the base placement stays as it was.
-set new_cells {}
-foreach inst $::eco_cells {
-  dict set new_cells $inst 1
+puts "ECO: $buffers slew buffers on spares, $slews slew and $capacitances capacitance misses by estimate\
+  (base $base_slews and $base_capacitances)"
+if {$slews > $base_slews || $capacitances > $base_capacitances} {
+  report_check_types -max_slew -max_capacitance -violators
+  write_db $::env(RESULTS_DIR)/eco_failed.odb
+  utl::error FLW 975 "ECO: the spares leave slew or capacitance misses that the base does not have"
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+
+# Every used spare has each input on a design net
+foreach inst $::eco_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [is_tie_net [$iterm getNet]])} {
+      utl::error FLW 976 "ECO: input [[$iterm getMTerm] getName] of spare [plain_name $inst] is left open or tied"
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# Report a trial's mapping and stop before routing
+if {$trial} {
+  estimate_parasitics -placement
+  set report [open $::env(REPORTS_DIR)/eco_trial.txt w]
+  puts $report [format "Setup and hold slack by placement estimate: %.1f and %.1f ps, base %.1f and %.1f ps" \
+    [worst_slack -max] [worst_slack -min] {*}$base_estimate]
+  puts $report [format "%-28s %-22s %-48s %8s %8s %10s" spare master role "x (um)" "y (um)" "from (um)"]
+  set farthest 0
+  foreach inst $::eco_cells {
+    lassign [center $inst] x y
+    lassign [dict get $::spare_roles $inst] role point
+    set distance [expr {double(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / $dbu}]
+    set farthest [expr {max($farthest, $distance)}]
+    puts $report [format "%-28s %-22s %-48s %8.3f %8.3f %10.1f" [plain_name $inst] [[$inst getMaster] getName] $role \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $distance]
+  }
+  close $report
+  puts [format "ECO trial: %d spares used, the farthest %.1f um from where the edit wanted it" \
+    [llength $::eco_cells] $farthest]
+  exit
 }
-check_placement -verbose
 
 # Reroute the touched nets from scratch
 set cleared 0
@@ -159,51 +206,44 @@ puts "ECO: $violations router violations"
 if {$violations > 0} {
   utl::error FLW 971 "ECO: $violations router violations, see 5_route_drc.rpt"
 }
-
-# Fill the rows again and join every supply pin
-filler_placement [dict keys $fillers]
 global_connect
-check_placement
 
-# Count added, removed, resized and moved cells against the base
+# Count added, removed, resized and moved cells against the base, fill included
 set added {}
 set resized {}
 set moved {}
 set seen {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
   set name [$inst getName]
   dict set seen $name 1
   if {![dict exists $before $name]} {
-    lappend added $inst
+    lappend added [plain_name $inst]
     continue
   }
   lassign [dict get $before $name] master location orient
   if {[[$inst getMaster] getName] ne $master} {
-    lappend resized $name
+    lappend resized [plain_name $inst]
   }
   if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-    lappend moved $name
+    lappend moved [plain_name $inst]
   }
 }
 set removed {}
 foreach name [dict keys $before] {
   if {![dict exists $seen $name]} {
-    lappend removed $name
+    lappend removed [string map {\\ {}} $name]
   }
 }
-
-# Find the anchor whose window holds each new cell, the nearest one
-set half [expr {$window * $dbu / 2.0}]
-set report [open $::env(REPORTS_DIR)/eco_cells.txt w]
 set counts [format "added %d, removed %d, resized %d, moved %d" \
   [llength $added] [llength $removed] [llength $resized] [llength $moved]]
+puts "ECO: cells against the base: $counts"
+
+# List the used spares with their roles, the nearest place of the change to each
+set report [open $::env(REPORTS_DIR)/eco_cells.txt w]
 puts $report "Cells against the base: $counts"
-puts $report [format "%-52s %-22s %8s %8s  %s" cell master "x (um)" "y (um)" "anchor, distance"]
-set astray {}
-foreach inst $added {
+puts $report "Spares used: [llength $::eco_cells]"
+puts $report [format "%-28s %-22s %-48s %8s %8s  %s" spare master role "x (um)" "y (um)" "nearest place, distance"]
+foreach inst $::eco_cells {
   lassign [center $inst] x y
   set nearest ""
   set nearest_distance 1e18
@@ -215,33 +255,49 @@ foreach inst $added {
       set nearest_distance $distance
     }
   }
-  # A repair buffer stands on its net's way between two places of the change.
-  if {$nearest_distance > $half && ![dict exists $repair_buffers [plain_name $inst]]} {
-    lappend astray [plain_name $inst]
-  }
-  puts $report [format "%-52s %-22s %8.3f %8.3f  %s, %.1f um" [plain_name $inst] [[$inst getMaster] getName] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $nearest [expr {double($nearest_distance) / $dbu}]]
+  puts $report [format "%-28s %-22s %-48s %8.3f %8.3f  %s, %.1f um" [plain_name $inst] [[$inst getMaster] getName] \
+    [lindex [dict get $::spare_roles $inst] 0] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    $nearest [expr {double($nearest_distance) / $dbu}]]
 }
-foreach {kind names} [list removed $removed resized $resized moved $moved] {
+foreach {kind names} [list added $added removed $removed resized $resized moved $moved] {
   foreach name $names {
-    puts $report "$kind [string map {\\ {}} $name]"
+    puts $report "$kind $name"
   }
 }
 close $report
-puts "ECO: cells against the base: $counts"
-puts "ECO: [dict size $repair_buffers] of the added cells are repair buffers on the edit's own nets"
 
-# Stop on more cells than the specification allows, or on one outside the measured windows
-set limit $::env(ECO_CELL_LIMIT)
-if {[llength $added] + [llength $moved] > $limit} {
-  utl::error FLW 972 "ECO: [expr {[llength $added] + [llength $moved]}] cells added or moved, over $limit"
-}
-if {[llength $astray] > 0} {
-  utl::error FLW 973 "ECO: [llength $astray] new cells outside the $window um window of every anchor,\
-    such as [lrange $astray 0 2]"
+# Stop on any cell change: the change is made in metal alone
+if {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved] > 0} {
+  utl::error FLW 972 "ECO: cells changed ($counts), see eco_cells.txt"
 }
 
-# Time the ECO on its extracted wires, the whole design and each new cell
+# Map the used spare flops to the registers of the patched RTL
+set map [open $::env(RESULTS_DIR)/eco_register_map.txt w]
+foreach inst $::eco_cells {
+  if {[is_register $inst]} {
+    puts $map "[plain_name $inst] [lindex [dict get $::spare_roles $inst] 0]"
+  }
+}
+close $map
+
+# Keep the base's listing of the spares that are still unused
+set listing [open $::env(ECO_LAYOUT_BASE)/spares.txt]
+set left [open $::env(RESULTS_DIR)/spares.txt w]
+set used 0
+while {[gets $listing line] >= 0} {
+  set inst [$block findInst [lindex $line 0]]
+  if {$inst ne "NULL" && ([is_unused_spare $inst] || [is_spare_tie $inst])} {
+    puts $left $line
+  } else {
+    incr used
+  }
+}
+close $listing
+close $left
+check_spares "ECO"
+puts "ECO: $used listed spares used"
+
+# Time the ECO on its extracted wires, the whole design and each used spare
 set eco_timing [time_layout $::env(RESULTS_DIR)/eco_edit.spef]
 set report [open $::env(REPORTS_DIR)/eco_timing.txt w]
 puts $report [format "%-8s %-24s %12s %12s" corner figure base ECO]
@@ -252,7 +308,7 @@ foreach corner $corners {
   }
 }
 puts $report ""
-puts $report [format "%-8s %-52s %10s %10s" corner "new cell" setup hold]
+puts $report [format "%-8s %-28s %-40s %10s %10s" corner spare role setup hold]
 foreach corner $corners {
   foreach inst $::eco_cells {
     foreach iterm [$inst getITerms] {
@@ -265,7 +321,8 @@ foreach corner $corners {
         set path [lindex [find_timing_paths -through $pin -path_delay $check -corner $corner] 0]
         lappend slacks [expr {$path eq "" ? "untimed" : [format %.1f [get_property $path slack]]}]
       }
-      puts $report [format "%-8s %-52s %10s %10s" $corner [plain_name $inst] {*}$slacks]
+      puts $report [format "%-8s %-28s %-40s %10s %10s" $corner [plain_name $inst] \
+        [lindex [dict get $::spare_roles $inst] 0] {*}$slacks]
     }
   }
 }

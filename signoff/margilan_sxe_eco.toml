@@ -13,23 +13,25 @@ synth = "build/eco/synth/margilan_sxe.synth.v"
 def = "$eco_layout/final.def"
 gds = "$eco_layout/final.gds"
 
-# The ECO is a script on the base revision's routed layout, which keeps its
-# ports, pins, pin order, outline, clock tree and placement. The clock tree's
-# only change is the new flops on existing leaves: each lane's halted and
-# halted_clear on node_valid's leaf, halt_clear on its lane's node_we leaf and
-# write_flags on write_ctrl's leaf. No base cell moves.
+# The ECO is a script on the base revision's routed layout that connects
+# spare cells in the metal and via layers alone. It keeps the base's ports,
+# pins, pin order, outline, clock tree, placement and every cell and filler
+# in its place. The spare flops that it uses were sinks of the tree already.
 [frozen]
 start = "$base_layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["g_lane[*].u_lane.halted$_DFF_P_", "g_lane[*].u_lane.halted_clear$_DFF_P_",
-          "u_host_regs.halt_clear[*]$_DFF_P_", "u_host_regs.write_flags$_DFFE_PP_"]
-reason = "the ECO's new flops join existing clock leaves of the tree, as the specification's ECO limits ask"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 # the specification's ECO limit: at most 300 cells added or moved
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 300
+
+# a metal-only change adds, removes, resizes and moves no cell
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0
 
 # walk rate of the halted-leg workload
 [[goal]]
