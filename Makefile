@@ -149,7 +149,9 @@ own-checks: layout
 	test $$status = 0
 
 # every stage of both revisions from a clean checkout, a whole sign-off run of each and the own checks
-# A release run adds --record to SIGNOFF_FLAGS, and runs/signoff.csv is committed from it.
+# The sign-off command takes --record or --release, never both. Renew runs/signoff.csv with
+# SIGNOFF_FLAGS="-j 4 --record" and commit it, then make the release run with SIGNOFF_FLAGS="-j 4 --release",
+# which compares its figures with that record.
 SIGNOFF_FLAGS ?= -j 4
 
 ECO_SIGNOFF_CONFIG := signoff/margilan_sxe_eco.toml

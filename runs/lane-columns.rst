@@ -100,8 +100,11 @@ Hold buffers                      7,461 (RVT)     8,653 (LVT)
 
 The register arrivals come from ``make clock-latency``. The insertion delay
 rose by about 20 ps at SS and 25 ps at FF, since an LVT buffer is slower than
-an SLVT one and each lane tap now drives a tree over the whole column. Sign-off
-figures of skew and latency are in ``runs/signoff-4.rst``.
+an SLVT one and each lane tap now drives a tree over the whole column. No
+sign-off run was made of these layouts. The next one, ``signoff-5`` on commit
+e91a027 with the lanes fenced and LVT clock cells, gave 44.8 ps of skew,
+20.7 ps of port skew and 497 ps of core clock latency at SS
+(``runs/signoff-5.rst``).
 
 The ingress setup path
 ----------------------
@@ -142,7 +145,9 @@ FF as at SS, and the lanes' registers no longer share the central tap's gates.
 In ``cols-7`` the worst port path is ``in_data[122]`` to
 ``u_ingress.input_q[117]`` at +15.0 ps (flow extraction), with three hold
 buffers of 80.6 ps and a deeper logic cone of 157 ps. The scalers' first
-stages follow at +21 ps. Sign-off's figure is in ``runs/signoff-4.rst``.
+stages follow at +21 ps. In ``signoff-5`` (``runs/signoff-5.rst``) the worst
+setup path at SS was ``in_data[117]`` to ``u_ingress.skid_q[118]`` at
++19.7 ps.
 
 Pins
 ----
