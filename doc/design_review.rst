@@ -453,3 +453,80 @@ Halted-series ECO revision. F1 is still open.
        bit the fix of E5. F1 covers where their cells stand.
      - ``test=halt_flags`` for the clear, and every bench run of either
        revision for ``CONFIG`` bit 8
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+After release 1.0 the plan for spare cells in the base and for the
+halted-series change in metal only was reviewed against the requirements, the
+released scripts and the sign-off command's rules in the same way, before the
+scripts were written. The fixes are in the specification's sections Spare
+cells under Floorplan and Halted-series ECO revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 32 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Spares made before the scan chains are stitched are taken into chains
+       by their place, which changes chain lengths and parity, and a spare
+       flop under ``dont_touch`` before the clock tree stops the tree builder.
+     - serious
+     - Spares are made after the stitch, at the end of the placement repair.
+       Spare gates, tie cells and tie nets are held from creation, spare flops
+       only once the tree is built. The flow counts the spares after each
+       stage and stops if one is lost, resized, swapped or used.
+     - The spare count in every layout run after placement, before and after
+       the tree, before and after global routing and on the routed layout,
+       and the scan shift check through every chain of the base with spares
+   * - S2
+     - A script that finds spares by name drops the used spares after the
+       metal-only ECO, since a used spare keeps its name, so the SLVT share,
+       the lane shares, the scan check and the cell count stop seeing live
+       logic.
+     - serious
+     - An unused spare is defined by its connections (inputs on tie nets, no
+       load on its output) in every script, in one procedure for the layout
+       scripts and one function for the netlist scripts. Used spares keep
+       their names and count as design logic.
+     - The connection rule seen to fail on a spare whose output drives a
+       design net (``runs/spares.rst``), and the own checks on the ECO
+       revision
+   * - S3
+     - The nine slew buffers of the released ECO stand on the clear strobes'
+       routes, where no spare would be, so the ECO adds a cell and a goal of
+       zero changed cells fails, while the plan allowed such a cell to be
+       counted.
+     - serious
+     - The groups are sized and placed from a full mapping of the edit, its
+       slew buffers and wide gates included, tried on the placed base before
+       routing, with a scatter that puts a group within 25 um of every place
+       of the logic. The zero-change goal stays, and an added cell stops the
+       ECO stage for a new spare plan.
+     - ``make eco-trial`` on the base after its clock tree, and the ECO
+       revision's ``[frozen]`` figures and its goal ``eco_cells_changed``
+   * - S4
+     - The plan's own metal-only check (equal instances and equal non-metal
+       layers of the GDS) copies the sign-off command's ``base_layers`` item,
+       and its layer boundary was unsettled, since the router's lowest layer
+       is M2 and signals may use M1.
+     - serious
+     - ``base_layers`` joins the ``[frozen]`` keep list of the ECO revision,
+       and no own copy is written. The ECO stage's own count of changed cells
+       only stops the stage early.
+     - The ECO revision's ``frozen`` check
+   * - S5
+     - A spare flop with its clock tied is an unconstrained endpoint in the
+       base, which the flow gate and sign-off fail, and once used it is a new
+       clock sink, which the ``clock_tree`` item of the ``[frozen]`` check
+       counts.
+     - serious
+     - Every spare flop sits on an ungated leaf of its region's clock from
+       the clock tree on, with D, scan input and scan enable tied.
+     - The flow gate and sign-off of the base with spares, and the ECO
+       revision's ``clock_tree`` item

@@ -698,6 +698,144 @@ The crossbar input FIFOs are the largest group of cells in the central band,
 Channels beside macro pins get placement blockages. Each SRAM input needs room
 for about five hold buffers close to its pin.
 
+Spare cells
+-----------
+
+The base revision carries groups of spare cells, so that a logic change found
+after the base layers are made needs new metal and via masks only. The
+halted-series ECO revision is made this way (see Halted-series ECO revision).
+A group holds the cells that late changes in this design use, all in LVT,
+and one tie cell of each polarity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Inputs tied
+   * - ``SDFHx1``, the design's scan flop
+     - 2
+     - High (D, SI and SE)
+   * - ``INVx2``
+     - 4
+     - Low
+   * - ``BUFx2``, ``BUFx4f``
+     - 2, 1
+     - Low
+   * - ``NAND2x1``, ``AOI21x1``, ``AOI22x1``
+     - 1 each
+     - Low
+   * - ``NOR2x1``, ``NOR3x1``, ``OAI21x1``, ``OAI22x1``
+     - 1, 2, 1, 1
+     - High
+   * - ``AND2x2``, ``AND3x1``, ``AND4x1``
+     - 2, 1, 2
+     - Low
+   * - ``AND5x1``
+     - 2
+     - High
+   * - ``OR2x2``, ``OR3x1``
+     - 2, 1
+     - High
+   * - ``AO22x1``
+     - 1
+     - Low
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+
+The library has no two-input multiplexer, so ``AO22x1`` with an inverter on
+the select stands in for one. A group is 30 cells and 3.43 um2. The inputs
+are split between the two tie cells so that each drives about 35 pins.
+
+Groups stand in two kinds of place:
+
+* At the places of the halted-series change, as many as a trial mapping of
+  that change needs with margin: two at each lane's ``node_valid`` flop, one
+  at each lane's ``stat_rdata[0]`` flop, two at each of ``write_lane[0]`` and
+  ``write_ctrl`` of the host registers and the bridge's
+  ``core_rdata_held[8]``, and two at the AHB slave's ``state[2]``, 32 groups
+  in all.
+* Scattered over the rest of the logic. Each further group goes to the place
+  that holds cells after global placement, outside the macros and 4 um around
+  them, that is farthest from every group so far, until every such place is
+  within 25 um (Manhattan distance) of a group. A change anywhere in the logic
+  therefore finds a whole group within 25 um.
+
+The scatter takes only places that hold cells. With the whole core outside
+the macros as its places, groups in the empty far ends of the lane columns
+stretched the columns' clock trees to reach their flops, and the taps were
+balanced at 567 ps, against 475 ps with the logic alone (``runs/spares.rst``).
+The base layout ``spares-3`` (commit ac952c4) has 115 groups (32 and 83),
+3,450 cells and 394 um2, which is 0.51% of the core's area and 2.4% of its
+cell area, and every place of its logic is within 24.2 um of a group. The
+outline stays as frozen.
+
+The trial (``make eco-trial``) maps the halted-series edit onto the spares of
+the base after its clock tree, before anything is routed, and buffers the
+edit's long nets on spare buffers. On ``spares-3`` it used 142 spares, 132
+for the logic and 10 as slew buffers, each within 17.8 um of the point where
+the edit wanted its cell. With a single group at each place, an earlier
+plan, the host places held six ``AND4x1`` for the eight clear strobes'
+decode and one ``AND5x1`` and one ``NOR3x1`` for the AHB slave's decode of
+four wide gates, and those gates went to groups 28 to 37 um away. The wider
+gates are doubled in every group since, and the AHB slave and the lanes'
+``node_valid`` flops have two groups each. The groups that stood at each
+lane's ``rd_out[0]`` pin were dropped, because the edit takes nothing there.
+
+Every spare gate has its inputs on its group's tie nets and its output open.
+Every spare flop has D, SI and SE on the group's high tie net and its clock
+on the clock of the registers around the group (``core_clk`` unless
+``fabric_clk`` registers are the majority within 10 um). In ``spares-3`` every
+group came out on ``core_clk``, so the fabric logic has no spare flop of its
+own clock. It is a sink of that
+clock from the placement on, so the tree builder gives it a leaf of its
+region's tap like any register (see Clock plan): the ungated leaf of its lane
+column's tap, or of the central tap, or of the fabric tree. A spare flop never
+joins a clock gate's leaf, and using it later changes no clock net. A spare
+flop with its clock tied would be an unconstrained endpoint in the base and a
+new clock sink when it is used.
+
+The spares are made at the end of the placement repair, ahead of
+legalization. The scan chains were stitched after the first global placement,
+so no chain takes a spare, and no chain changes length or parity. Spare gates,
+tie cells and tie nets get ``dont_touch`` when they are made, so no repair
+buffers, resizes or removes them. Spare flops stay free until the tree is
+built, since the tree builder stops on a ``dont_touch`` flop, and are held
+from then on. The flow lists every spare (``spares.txt`` in the layout's
+results, with each flop's clock) and counts them after placement, before and
+after the clock tree, before and after global routing and on the routed
+layout. It stops if a spare is lost, resized, swapped or used, or if a spare
+flop's leaf does not reach its clock's port through buffers alone.
+
+An unused spare is known by its connections, never by its name. It is a
+standard cell other than a tie cell whose every signal input except its clock
+is on a net that a tie cell drives and no port shares, and whose outputs drive
+nothing. A spare tie cell drives only unused spares. A spare that a change
+uses keeps its name and is design logic from then on. The flow's count, the
+ECO stage, the floorplan check (lane shares and scan chains), the SLVT share
+and the scan-chain listing all use this rule, in the layout scripts' procedure
+and in one Python function for the netlist scripts. The own checks treat the
+spares as follows.
+
+* The SLVT share of a layout counts unused spares and spare tie cells apart
+  and leaves them out. A used spare counts as a design cell.
+* The floorplan check leaves unused spares out of the lane shares and the scan
+  checks and says how many. A used spare flop must be on a chain, with its
+  scan enable on the tree.
+* The scan shift check takes no unused spare flop into a chain, and a used one
+  must be on a chain like any other flop.
+* The four-state reset check needs nothing for spares. An unused spare drives
+  no port, and a used spare is checked like any other design cell.
+* The equivalence checks compare the routed netlist, spares included. An
+  unused spare flop is a register that nothing reads, and both checks pass it
+  with no setting. In the ECO revision the sign-off command pairs the used
+  spare flops with the patched RTL's registers by itself. The project's check
+  takes the map of used spare flops to registers that the ECO stage writes,
+  after it has checked that every mapped instance is a flop and every register
+  is in the RTL, and a map that swaps two lanes' ``halted`` flops fails.
+
 Pins
 ----
 
@@ -881,25 +1019,28 @@ bit in ``LANE_FLAGS``. The base revision provides for it as follows.
 * The event carries no last-leg flag, so dropping the last leg of a list needs
   no repair. A message whose legs are all dropped emits no event and is still
   counted as retired.
-* No sites are reserved for the ECO. The free sites beside each lane's node
-  stage and beside the status read path are measured on the routed base
-  before the ECO changes it, as given in Room in the layout.
+* The base carries spare-cell groups at each lane's node stage and status
+  read path, at the host registers, the bridge and the AHB slave, and
+  scattered over the core, as given in Spare cells under Floorplan. The ECO
+  connects spares in the metal and via layers and adds no cell.
 
 The cells that the ECO needs are counted in Cell count, in the next section,
-which specifies the revision itself. The new flops join existing clock leaves
-and scan chains.
+which specifies the revision itself. Its flops are spare flops, which sit on
+ungated clock leaves from the base's clock tree on, and it joins them to the
+scan chains in metal.
 
 
 Halted-series ECO revision
 ==========================
 
 Both revisions ship. The ECO revision is the base revision with the
-halted-series function added by a script on the routed base database, and it
-is proved equivalent to the base RTL with the ECO's RTL patch applied. Software
+halted-series function added by a script on the routed base database, which
+connects spare cells of the base in the metal and via layers alone, and it is
+proved equivalent to the base RTL with the ECO's RTL patch applied. Software
 tells the revisions apart by ``CONFIG.HALTED_SERIES``, which reads 1 in the ECO
 revision and 0 in the base revision. The margilan-sxe Interface Specification
 gives the register and port behaviour of both. Where the flag's clear places
-its cells is an open item of this revision, as given in Room in the layout.
+its cells is an open item of this revision, as given in Spares used.
 
 Dropped legs
 ------------
@@ -1034,30 +1175,118 @@ Clock leaves and scan
 
 None of the added flops has a load enable, apart from ``write_flags``, which
 gets its load condition as a mux on its D input, as ``write_ctrl`` has. Each
-added flop therefore joins an ungated leaf of the core clock.
+added flop is a spare flop of the base, which sits on an ungated leaf of the
+core clock from the base's clock tree on (see Spare cells). The ECO takes for
+each flop the nearest unused spare flop whose leaf reaches the ``core_clk``
+port through buffers alone, as the leaf of the register beside which it
+belongs does, and stops if there is none. No clock net changes.
 
-* ``halted`` and ``halted_clear`` of a lane join the ungated leaf of that lane
-  column's tap that clocks the lane's ``node_valid`` flop. That leaf has no
-  gate, so it is clocked in every cycle in which a leg can be dropped and in
-  every cycle of a core reset.
-* ``write_flags`` joins the ungated leaf of the central tap that clocks
-  ``write_ctrl``, and the ``halt_clear`` flops join the ungated leaves of the
-  other staged write targets beside it (``write_node``, ``write_head``,
-  ``write_mult`` and ``write_node_hi``), two to a leaf.
+* ``halted`` and ``halted_clear`` of a lane take spare flops of the groups at
+  that lane's ``node_valid`` flop, on a leaf of that lane column's tap. The
+  leaf has no gate, so it is clocked in every cycle in which a leg can be
+  dropped and in every cycle of a core reset (item E4 of the design review).
+* ``write_flags`` and ``halt_clear[7:0]`` take spare flops of the groups at
+  ``sxe_host_regs``, on ungated leaves of the central tap.
+
+The table gives the leaves as built in the ECO layout run ``eco-spares-3``
+(commit ac952c4), as the ECO layout stage's log lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 24 32
+
+   * - Register of the patched RTL
+     - Spare flop
+     - Leaf
+   * - ``u_host_regs.write_flags$_DFFE_PP_``
+     - ``spare_g29_sdfhx1_0``
+     - ``clknet_leaf_189_clock_tap_central_net``
+   * - ``u_host_regs.halt_clear[0]$_DFF_P_``
+     - ``spare_g26_sdfhx1_0``
+     - ``clknet_leaf_189_clock_tap_central_net``
+   * - ``u_host_regs.halt_clear[1]$_DFF_P_``
+     - ``spare_g26_sdfhx1_1``
+     - ``clknet_leaf_189_clock_tap_central_net``
+   * - ``u_host_regs.halt_clear[2]$_DFF_P_``
+     - ``spare_g25_sdfhx1_0``
+     - ``clknet_leaf_188_clock_tap_central_net``
+   * - ``u_host_regs.halt_clear[3]$_DFF_P_``
+     - ``spare_g29_sdfhx1_1``
+     - ``clknet_leaf_189_clock_tap_central_net``
+   * - ``u_host_regs.halt_clear[4]$_DFF_P_``
+     - ``spare_g27_sdfhx1_1``
+     - ``clknet_leaf_189_clock_tap_central_net``
+   * - ``u_host_regs.halt_clear[5]$_DFF_P_``
+     - ``spare_g25_sdfhx1_1``
+     - ``clknet_leaf_188_clock_tap_central_net``
+   * - ``u_host_regs.halt_clear[6]$_DFF_P_``
+     - ``spare_g28_sdfhx1_0``
+     - ``clknet_leaf_188_clock_tap_central_net``
+   * - ``u_host_regs.halt_clear[7]$_DFF_P_``
+     - ``spare_g27_sdfhx1_0``
+     - ``clknet_leaf_189_clock_tap_central_net``
+   * - ``g_lane[0].u_lane.halted_clear$_DFF_P_``
+     - ``spare_g00_sdfhx1_1``
+     - ``clknet_leaf_49_clock_branch_lane0_net``
+   * - ``g_lane[0].u_lane.halted$_DFF_P_``
+     - ``spare_g00_sdfhx1_0``
+     - ``clknet_leaf_49_clock_branch_lane0_net``
+   * - ``g_lane[1].u_lane.halted_clear$_DFF_P_``
+     - ``spare_g03_sdfhx1_1``
+     - ``clknet_leaf_65_clock_branch_lane1_net``
+   * - ``g_lane[1].u_lane.halted$_DFF_P_``
+     - ``spare_g04_sdfhx1_1``
+     - ``clknet_leaf_65_clock_branch_lane1_net``
+   * - ``g_lane[2].u_lane.halted_clear$_DFF_P_``
+     - ``spare_g06_sdfhx1_1``
+     - ``clknet_leaf_58_clock_branch_lane2_net``
+   * - ``g_lane[2].u_lane.halted$_DFF_P_``
+     - ``spare_g06_sdfhx1_0``
+     - ``clknet_leaf_58_clock_branch_lane2_net``
+   * - ``g_lane[3].u_lane.halted_clear$_DFF_P_``
+     - ``spare_g09_sdfhx1_1``
+     - ``clknet_leaf_97_clock_branch_lane3_net``
+   * - ``g_lane[3].u_lane.halted$_DFF_P_``
+     - ``spare_g09_sdfhx1_0``
+     - ``clknet_leaf_97_clock_branch_lane3_net``
+   * - ``g_lane[4].u_lane.halted_clear$_DFF_P_``
+     - ``spare_g12_sdfhx1_1``
+     - ``clknet_leaf_95_clock_branch_lane4_net``
+   * - ``g_lane[4].u_lane.halted$_DFF_P_``
+     - ``spare_g12_sdfhx1_0``
+     - ``clknet_leaf_95_clock_branch_lane4_net``
+   * - ``g_lane[5].u_lane.halted_clear$_DFF_P_``
+     - ``spare_g15_sdfhx1_0``
+     - ``clknet_leaf_46_clock_branch_lane5_net``
+   * - ``g_lane[5].u_lane.halted$_DFF_P_``
+     - ``spare_g15_sdfhx1_1``
+     - ``clknet_leaf_46_clock_branch_lane5_net``
+   * - ``g_lane[6].u_lane.halted_clear$_DFF_P_``
+     - ``spare_g18_sdfhx1_1``
+     - ``clknet_leaf_32_clock_branch_lane6_net``
+   * - ``g_lane[6].u_lane.halted$_DFF_P_``
+     - ``spare_g18_sdfhx1_0``
+     - ``clknet_leaf_32_clock_branch_lane6_net``
+   * - ``g_lane[7].u_lane.halted_clear$_DFF_P_``
+     - ``spare_g21_sdfhx1_1``
+     - ``clknet_leaf_91_clock_branch_lane7_net``
+   * - ``g_lane[7].u_lane.halted$_DFF_P_``
+     - ``spare_g21_sdfhx1_0``
+     - ``clknet_leaf_91_clock_branch_lane7_net``
 
 No added flop joins a gate that serves unreset storage. The added flops are
-swapped to scan flops and stitched into core chains 0 to 14 like the others.
-The scan flop gives only QN, so each flop inverts the chain, and each chain's
-end inverter follows its length's parity. To keep each chain's parity, the
-added flops are stitched in pairs, the two of a pair next to each other in one
-chain, and a flop left without a partner gets an inverter between its QN and
+joined to core chains 0 to 14 in metal, after the register beside which each
+belongs, and the chain listing of the ECO layout gives their places. The scan
+flop gives only QN, so each flop inverts the chain, and each chain's end
+inverter follows its length's parity. To keep each chain's parity, the added
+flops are joined in pairs, the two of a pair next to each other in one chain,
+and a flop left without a partner gets a spare inverter between its QN and
 the next scan input. The two flops of a lane form a natural pair.
 
-Room in the layout
-------------------
+Spares used
+-----------
 
-The ECO's cells go in these places of the routed base database, which must
-have free sites for them.
+The ECO's cells are spares of the base, taken in these places.
 
 .. list-table::
    :header-rows: 1
@@ -1065,15 +1294,14 @@ have free sites for them.
 
    * - Place
      - Cells, per lane or in all
-   * - Beside each lane's ``node_valid`` flop, near ``rd_out[0]``
-     - Two flops and about four gates for the valid gate and the flag's set
+   * - Beside each lane's ``node_valid`` flop
+     - Two flops and about six gates for the valid gate and the flag's set
        and clear, per lane
    * - Beside each lane's ``stat_rdata[0]`` flop
-     - One or two gates for the flag's bit in the status word, per lane
+     - Two gates for the flag's bit in the status word, per lane
    * - Central band, at ``sxe_host_regs``
      - Nine flops (``write_flags`` and ``halt_clear[7:0]``) and about thirty
-       gates for the clear strobes, the lane decode and ``CONFIG`` bit 8, 38
-       cells in all
+       gates for the clear strobes, the lane decode and ``CONFIG`` bit 8
    * - Central band, at ``sxe_host_ahb``
      - The write decode that answers a ``LANE_FLAGS`` write with OKAY, two
        gates in synthesis and nine cells in the layout edit, which decodes
@@ -1084,7 +1312,7 @@ the node memories and in the status read path. The last two rows are in the
 central band, and this revision reads them as part of the status read path.
 ``sxe_host_regs`` carries the status read path from the lanes to the bus, and
 the cells in ``sxe_host_ahb`` decode the response to that same register. The
-nine repair buffers stand on the edit's own nets between these places.
+slew buffers stand on the edit's own nets between these places.
 The write-one-to-clear that needs these cells is kept, because the flag must
 be cleared without a core reset (item E3 in the Halted-series ECO section of
 the design review). Clear-on-read was not taken, because no register clears
@@ -1093,14 +1321,18 @@ This reading is an interpretation of the ECO limits that the owner of the
 requirements must accept. Until it is accepted, it is an open item of the ECO
 revision.
 
-No sites are set aside for the ECO. Before it changes anything, the ECO layout
-stage measures the free sites (those under filler and decap cells) on the
-routed base in a 10 um square around each place of the change. These are each
-lane's ``node_valid`` flop, ``rd_out[0]`` pin and ``stat_rdata[0]`` flop, and
-in the central band the ``write_lane[0]`` and ``write_ctrl`` flops of
-``sxe_host_regs``, the bridge's ``core_rdata_held[8]`` and the AHB slave's
-``state[2]``. The stage stops if a new cell lands outside every square. The
-figures are recorded in ``runs/`` with the ECO layout run that measured them.
+The ECO layout stage gives each cell of the edit the nearest unused spare of
+its master to the place where the edit wants it, and stops if none is left.
+The edit's long nets are then buffered for slew. Repair places a buffer where
+it wants one, the nearest unused spare buffer takes its pins, and the repair's
+cell is deleted, until repair adds none. The stage stops if an input of a used
+spare is left open or tied, if placement estimates find a slew or capacitance
+miss that the base does not have, on a router violation, and on any cell
+added, removed, resized or moved, fillers included. It lists each used spare
+with its role and the nearest place of the change (``eco_cells.txt``), and
+maps each used spare flop to the register of the patched RTL that it stands
+for (``eco_register_map.txt``). ``runs/`` records which spares of each type
+the change used, where, and what is left in each region.
 
 Cell count
 ----------
@@ -1141,18 +1373,19 @@ and two or three cells in the status bit's mux.
      - About 120, with one scan inverter
 
 The ECO therefore needs well under half of the 300 cells that the
-specification allows, before the buffers and moved cells that the layout
-script adds. The limit applies to the layout, not to these figures. The
-layout edit of commit 510442c added 141 cells and moved none: 132 for the
-logic and 9 buffers that repair put on the edit's own long nets, the lanes'
-clear strobes from the central band among them (``runs/eco-stage.rst``). Added and
-moved cells are counted as the sign-off command's ``[frozen]`` check counts
-them against the routed base layout, and the limit of 300 applies to the sum
-of its figures ``cells_added`` and ``cells_moved``. Its ``cells_removed`` and
-``cells_resized`` are reported but not counted against the limit. Before
-sign-off, the ECO layout stage counts added and moved cells against the same
-base by instance name, place and orientation, with filler cells left out, and
-stops above 300. The layout's figure is recorded in ``runs/`` with its run.
+specification allows. The limit applies to the layout, not to these figures.
+The layout edit is made on spares in the metal and via layers alone. The ECO
+layout run ``eco-spares-3`` (commit ac952c4) used 141 spares, 132 for the logic
+and 9 as slew buffers, and added, removed, resized and moved no cell. Changed cells are
+counted as the sign-off command's ``[frozen]`` check counts them against the
+routed base layout, fillers included. The limit of 300 applies to the sum of
+its figures ``cells_added`` and ``cells_moved``, and the revision's own goal
+holds the sum of ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at 0. ``base_layers`` in the ``[frozen]`` check holds every
+cell and filler to its place in the base. An added cell stops the ECO layout
+stage, and the spare plan is then corrected and the base rebuilt. An earlier
+layout edit (commit 510442c, release 1.0) added 141 cells on a base without
+spares (``runs/eco-stage.rst``).
 
 Bench runs
 ----------
