@@ -16,7 +16,9 @@ Revisions
 
 The base revision emits every leg of a list. The ECO revision drops a leg
 whose node word has bit 0 set, and is built by a script on the routed base
-database with the macros, the clock tree and every port left in place.
+database that connects spare cells in the metal and via layers alone, with
+every cell, the clock tree and every port left in place. The two revisions
+share their base layers.
 Software tells the two apart by ``CONFIG.HALTED_SERIES``. The differences are
 listed below, and the Interface Specification gives their full behaviour in
 its section Halted-series ECO revision.
@@ -204,7 +206,20 @@ File                              Contents
 ``margilan_sxe.spef``             Parasitics of the routed block
 ``margilan_sxe.sdc``              Constraints the routed block was closed with
 ``margilan_sxe_pin_order.rst``    Pin order of this revision's abstract
+``margilan_sxe_spares.txt``       The spare cells that the revision leaves
+                                  unused, one line each: instance, cell,
+                                  group, place of the group, its point in um,
+                                  clock (flops only) and region
 ================================  ============================================
+
+Both revisions carry groups of spare cells for changes in metal alone, as
+given in Spare cells under Floorplan in the margilan-sxe Specification. The
+spare listing names the unused ones. Keep them in the chip's database: they
+are held with ``dont_touch``, and a chip-level repair must not remove them
+as dead logic. An unused spare is known by its connections, each input but
+the clock on its group's tie net and no load on its output, so a spare that
+a later change uses drops out of the listing when the listing is written
+again.
 
 Each timing view is written in a session with only its own corner loaded, from
 the functional constraints without their driving cells, so the view does not

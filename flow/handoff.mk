@@ -33,7 +33,7 @@ HANDOFF_RUN = $(LAYOUT_MAKE) NUM_CORES=$(HANDOFF_THREADS) WORK_HOME=$(HANDOFF_DI
   HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR)
 
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_SOURCE).,odb def gds v spef sdc)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_BLOCK),.gds .lef .v .spef .sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_BLOCK),.gds .lef .v .spef .sdc _spares.txt $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 
 .PHONY: handoff handoff-base handoff-eco handoff-views handoff-pin-order
 
@@ -86,6 +86,11 @@ $(HANDOFF_INPUTS):
 
 # Copy the layout's own GDS, parasitics and constraints
 $(HANDOFF_BLOCK).%: $(HANDOFF_SOURCE).%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Copy the listing of the spares that the revision leaves unused
+$(HANDOFF_BLOCK)_spares.txt: $(dir $(HANDOFF_SOURCE))spares.txt
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
