@@ -25,6 +25,10 @@ run ``make eco-patches``. A new ``make eco-source`` overwrites the copy, so
 write the patches before you run it again.
 
 ``make eco-sim``, ``make eco-synth`` and ``make eco-equiv`` run the bench,
-synthesis and the equivalence check on the copy. The revision's sign-off
+synthesis and the equivalence check on the copy. The layout edit is
+``flow/eco_halted.tcl``, which ``make eco-layout`` applies to the routed base
+by connecting the base's spare cells, in the metal and via layers alone, and
+``make eco-trial`` maps it onto the spares of the base after its clock tree,
+before the base is routed. The revision's sign-off
 configuration is ``signoff/margilan_sxe_eco.toml``. The behaviour is specified
 in the margilan-sxe Specification, section Halted-series ECO revision.
