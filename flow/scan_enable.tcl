@@ -102,3 +102,65 @@ for {set strip 0} {$strip < $strips} {incr strip} {
   }
 }
 puts "Scan: scan_en drives [llength [$scan_enable getITerms]] branch buffers and pins, with $leaves leaf buffers below"
+
+# Lay a trunk of repeaters from the port to the branches. The port sits on
+# the south edge, about 180 um from the central band, and a port buffer alone
+# left 345 ps of slew at the first branches against the limit of 320. Without
+# a port buffer the first repeater stands at the pin and serves as one.
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+if {[info exists port_buffer]} {
+  lassign [center $port_buffer] start_x start_y
+  set first 1
+} else {
+  set box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+  set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set start_y [expr {[$box yMax] + [$buffer getHeight]}]
+  set first 0
+}
+set end_x 0
+set end_y 0
+foreach iterm $loads {
+  lassign [center [$iterm getInst]] x y
+  incr end_x $x
+  incr end_y $y
+}
+set end_x [expr {$end_x / [llength $loads]}]
+set end_y [expr {$end_y / [llength $loads]}]
+set trunk_step [expr {60 * [$block getDbUnitsPerMicron]}]
+set rise [expr {$end_y - $start_y}]
+set run [expr {$end_x - $start_x}]
+set length [expr {abs($rise) + abs($run)}]
+set last [expr {max(1, int(ceil(double($length) / $trunk_step)) - 1)}]
+foreach iterm $loads {
+  $iterm disconnect
+}
+set net $scan_enable
+set trunk {}
+for {set index $first} {$index <= $last} {incr index} {
+  set along [expr {$length * $index / ($last + 1)}]
+  if {$along <= abs($rise)} {
+    set x $start_x
+    set y [expr {$start_y + ($rise < 0 ? -$along : $along)}]
+  } else {
+    set x [expr {$start_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
+    set y $end_y
+  }
+  set net [add_enable_buffer $buffer scan_enable_trunk_$index [list [list $x $y]] $net]
+  lappend trunk $net
+}
+foreach iterm $loads {
+  $iterm connect $net
+}
+
+# Keep repair from merging the trunk, as on the leaves
+foreach net $trunk {
+  $net setDoNotTouch 1
+  [[$net getFirstOutput] getInst] setDoNotTouch 1
+}
+puts [format "Scan: scan_en trunk of %d repeaters over %.0f um to its %d branch loads" \
+  [expr {$last - $first + 1}] [expr {double($length) / [$block getDbUnitsPerMicron]}] [llength $loads]]
