@@ -65,11 +65,12 @@ layout-run: route
 	  cp $(LAYOUT_RESULTS)/6_final.$$view $(LAYOUT_WORK)/results/final.$$view; \
 	done
 
-# Draw a layout, its estimated congestion and its cell density
+# Draw a layout, its estimated congestion, its cell density and its spares
 LAYOUT_PICTURE_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+LAYOUT_PICTURE_SPARES ?=
 layout-picture:
 	$(LAYOUT_MAKE) OPENROAD_EXE=$(shell command -v openroad) \
-	  PICTURE_DEF=$(LAYOUT_PICTURE_DEF) PICTURE_PNG=$(LAYOUT_REPORTS)/layout.png \
+	  PICTURE_DEF=$(LAYOUT_PICTURE_DEF) PICTURE_PNG=$(LAYOUT_REPORTS)/layout.png PICTURE_SPARES=$(LAYOUT_PICTURE_SPARES) \
 	  RUN_SCRIPT=$(LAYOUT_SCRIPTS)/picture.tcl run
 
 # Hold the placed layout to the floorplan and scan plan

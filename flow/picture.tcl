@@ -7,6 +7,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
+source [file join [file dirname [info script]] odb_procs.tcl]
 set stem [file rootname $::env(PICTURE_PNG)]
 set width 450
 
@@ -43,6 +44,24 @@ proc draw {stem width} {
   gui::set_heatmap Placement rebuild
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -width $width ${stem}_density.png
+  gui::set_display_controls "Heat Maps/Placement Density" visible false
+
+  # Draw the unused spares, and in a second colour the spares of a base
+  # listing that a change has used
+  foreach inst [unused_spares] {
+    gui::highlight_inst [$inst getName] 0
+  }
+  if {$::env(PICTURE_SPARES) ne ""} {
+    set listing [open $::env(PICTURE_SPARES)]
+    while {[gets $listing line] >= 0} {
+      set inst [[ord::get_db_block] findInst [lindex $line 0]]
+      if {$inst ne "NULL" && ![is_unused_spare $inst] && ![is_spare_tie $inst]} {
+        gui::highlight_inst [$inst getName] 1
+      }
+    }
+    close $listing
+  }
+  save_image -width $width ${stem}_spares.png
 }
 
 gui::show "draw $stem $width" false
