@@ -767,15 +767,15 @@ The scatter takes only places that hold cells. With the whole core outside
 the macros as its places, groups in the empty far ends of the lane columns
 stretched the columns' clock trees to reach their flops, and the taps were
 balanced at 567 ps, against 475 ps with the logic alone (``runs/spares.rst``).
-The base layout ``spares-3`` (commit ac952c4) has 115 groups (32 and 83),
+The base layout ``spares-4`` (commit dbf66a2) has 115 groups (32 and 83),
 3,450 cells and 394 um2, which is 0.51% of the core's area and 2.4% of its
 cell area, and every place of its logic is within 24.2 um of a group. The
 outline stays as frozen.
 
 The trial (``make eco-trial``) maps the halted-series edit onto the spares of
 the base after its clock tree, before anything is routed, and buffers the
-edit's long nets on spare buffers. On ``spares-3`` it used 142 spares, 132
-for the logic and 10 as slew buffers, each within 17.8 um of the point where
+edit's long nets on spare buffers. On ``spares-4`` it used 142 spares, 132
+for the logic and 10 as slew buffers, each within 17.4 um of the point where
 the edit wanted its cell. With a single group at each place, an earlier
 plan, the host places held six ``AND4x1`` for the eight clear strobes'
 decode and one ``AND5x1`` and one ``NOR3x1`` for the AHB slave's decode of
@@ -787,7 +787,7 @@ lane's ``rd_out[0]`` pin were dropped, because the edit takes nothing there.
 Every spare gate has its inputs on its group's tie nets and its output open.
 Every spare flop has D, SI and SE on the group's high tie net and its clock
 on the clock of the registers around the group (``core_clk`` unless
-``fabric_clk`` registers are the majority within 10 um). In ``spares-3`` every
+``fabric_clk`` registers are the majority within 10 um). In ``spares-4`` every
 group came out on ``core_clk``, so the fabric logic has no spare flop of its
 own clock. It is a sink of that
 clock from the placement on, so the tree builder gives it a leaf of its
@@ -1188,8 +1188,8 @@ belongs does, and stops if there is none. No clock net changes.
 * ``write_flags`` and ``halt_clear[7:0]`` take spare flops of the groups at
   ``sxe_host_regs``, on ungated leaves of the central tap.
 
-The table gives the leaves as built in the ECO layout run ``eco-spares-3``
-(commit ac952c4), as the ECO layout stage's log lists them.
+The table gives the leaves as built in the ECO layout run ``eco-spares-4``
+(commit dbf66a2), as the ECO layout stage's log lists them.
 
 .. list-table::
    :header-rows: 1
@@ -1200,43 +1200,43 @@ The table gives the leaves as built in the ECO layout run ``eco-spares-3``
      - Leaf
    * - ``u_host_regs.write_flags$_DFFE_PP_``
      - ``spare_g29_sdfhx1_0``
-     - ``clknet_leaf_189_clock_tap_central_net``
+     - ``clknet_leaf_106_clock_tap_central_net``
    * - ``u_host_regs.halt_clear[0]$_DFF_P_``
-     - ``spare_g26_sdfhx1_0``
-     - ``clknet_leaf_189_clock_tap_central_net``
+     - ``spare_g29_sdfhx1_1``
+     - ``clknet_leaf_106_clock_tap_central_net``
    * - ``u_host_regs.halt_clear[1]$_DFF_P_``
      - ``spare_g26_sdfhx1_1``
-     - ``clknet_leaf_189_clock_tap_central_net``
+     - ``clknet_leaf_106_clock_tap_central_net``
    * - ``u_host_regs.halt_clear[2]$_DFF_P_``
      - ``spare_g25_sdfhx1_0``
-     - ``clknet_leaf_188_clock_tap_central_net``
+     - ``clknet_leaf_105_clock_tap_central_net``
    * - ``u_host_regs.halt_clear[3]$_DFF_P_``
-     - ``spare_g29_sdfhx1_1``
-     - ``clknet_leaf_189_clock_tap_central_net``
+     - ``spare_g26_sdfhx1_0``
+     - ``clknet_leaf_106_clock_tap_central_net``
    * - ``u_host_regs.halt_clear[4]$_DFF_P_``
      - ``spare_g27_sdfhx1_1``
-     - ``clknet_leaf_189_clock_tap_central_net``
+     - ``clknet_leaf_106_clock_tap_central_net``
    * - ``u_host_regs.halt_clear[5]$_DFF_P_``
      - ``spare_g25_sdfhx1_1``
-     - ``clknet_leaf_188_clock_tap_central_net``
+     - ``clknet_leaf_105_clock_tap_central_net``
    * - ``u_host_regs.halt_clear[6]$_DFF_P_``
      - ``spare_g28_sdfhx1_0``
-     - ``clknet_leaf_188_clock_tap_central_net``
+     - ``clknet_leaf_105_clock_tap_central_net``
    * - ``u_host_regs.halt_clear[7]$_DFF_P_``
-     - ``spare_g27_sdfhx1_0``
-     - ``clknet_leaf_189_clock_tap_central_net``
+     - ``spare_g28_sdfhx1_1``
+     - ``clknet_leaf_105_clock_tap_central_net``
    * - ``g_lane[0].u_lane.halted_clear$_DFF_P_``
      - ``spare_g00_sdfhx1_1``
-     - ``clknet_leaf_49_clock_branch_lane0_net``
+     - ``clknet_leaf_40_clock_branch_lane0_net``
    * - ``g_lane[0].u_lane.halted$_DFF_P_``
      - ``spare_g00_sdfhx1_0``
-     - ``clknet_leaf_49_clock_branch_lane0_net``
+     - ``clknet_leaf_40_clock_branch_lane0_net``
    * - ``g_lane[1].u_lane.halted_clear$_DFF_P_``
      - ``spare_g03_sdfhx1_1``
-     - ``clknet_leaf_65_clock_branch_lane1_net``
+     - ``clknet_leaf_47_clock_branch_lane1_net``
    * - ``g_lane[1].u_lane.halted$_DFF_P_``
      - ``spare_g04_sdfhx1_1``
-     - ``clknet_leaf_65_clock_branch_lane1_net``
+     - ``clknet_leaf_47_clock_branch_lane1_net``
    * - ``g_lane[2].u_lane.halted_clear$_DFF_P_``
      - ``spare_g06_sdfhx1_1``
      - ``clknet_leaf_58_clock_branch_lane2_net``
@@ -1244,35 +1244,35 @@ The table gives the leaves as built in the ECO layout run ``eco-spares-3``
      - ``spare_g06_sdfhx1_0``
      - ``clknet_leaf_58_clock_branch_lane2_net``
    * - ``g_lane[3].u_lane.halted_clear$_DFF_P_``
-     - ``spare_g09_sdfhx1_1``
-     - ``clknet_leaf_97_clock_branch_lane3_net``
+     - ``spare_g10_sdfhx1_1``
+     - ``clknet_leaf_87_clock_branch_lane3_net``
    * - ``g_lane[3].u_lane.halted$_DFF_P_``
-     - ``spare_g09_sdfhx1_0``
-     - ``clknet_leaf_97_clock_branch_lane3_net``
+     - ``spare_g10_sdfhx1_0``
+     - ``clknet_leaf_87_clock_branch_lane3_net``
    * - ``g_lane[4].u_lane.halted_clear$_DFF_P_``
      - ``spare_g12_sdfhx1_1``
-     - ``clknet_leaf_95_clock_branch_lane4_net``
+     - ``clknet_leaf_58_clock_branch_lane4_net``
    * - ``g_lane[4].u_lane.halted$_DFF_P_``
      - ``spare_g12_sdfhx1_0``
-     - ``clknet_leaf_95_clock_branch_lane4_net``
+     - ``clknet_leaf_58_clock_branch_lane4_net``
    * - ``g_lane[5].u_lane.halted_clear$_DFF_P_``
-     - ``spare_g15_sdfhx1_0``
-     - ``clknet_leaf_46_clock_branch_lane5_net``
-   * - ``g_lane[5].u_lane.halted$_DFF_P_``
      - ``spare_g15_sdfhx1_1``
-     - ``clknet_leaf_46_clock_branch_lane5_net``
+     - ``clknet_leaf_35_clock_branch_lane5_net``
+   * - ``g_lane[5].u_lane.halted$_DFF_P_``
+     - ``spare_g16_sdfhx1_1``
+     - ``clknet_leaf_35_clock_branch_lane5_net``
    * - ``g_lane[6].u_lane.halted_clear$_DFF_P_``
      - ``spare_g18_sdfhx1_1``
-     - ``clknet_leaf_32_clock_branch_lane6_net``
+     - ``clknet_leaf_66_clock_branch_lane6_net``
    * - ``g_lane[6].u_lane.halted$_DFF_P_``
-     - ``spare_g18_sdfhx1_0``
-     - ``clknet_leaf_32_clock_branch_lane6_net``
+     - ``spare_g19_sdfhx1_1``
+     - ``clknet_leaf_66_clock_branch_lane6_net``
    * - ``g_lane[7].u_lane.halted_clear$_DFF_P_``
      - ``spare_g21_sdfhx1_1``
-     - ``clknet_leaf_91_clock_branch_lane7_net``
+     - ``clknet_leaf_37_clock_branch_lane7_net``
    * - ``g_lane[7].u_lane.halted$_DFF_P_``
      - ``spare_g21_sdfhx1_0``
-     - ``clknet_leaf_91_clock_branch_lane7_net``
+     - ``clknet_leaf_37_clock_branch_lane7_net``
 
 No added flop joins a gate that serves unreset storage. The added flops are
 joined to core chains 0 to 14 in metal, after the register beside which each
@@ -1375,7 +1375,7 @@ and two or three cells in the status bit's mux.
 The ECO therefore needs well under half of the 300 cells that the
 specification allows. The limit applies to the layout, not to these figures.
 The layout edit is made on spares in the metal and via layers alone. The ECO
-layout run ``eco-spares-3`` (commit ac952c4) used 141 spares, 132 for the logic
+layout run ``eco-spares-4`` (commit dbf66a2) used 141 spares, 132 for the logic
 and 9 as slew buffers, and added, removed, resized and moved no cell. Changed cells are
 counted as the sign-off command's ``[frozen]`` check counts them against the
 routed base layout, fillers included. The limit of 300 applies to the sum of

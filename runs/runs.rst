@@ -6,8 +6,8 @@ Each row is one run that decided something. Slack is at the slow corner
 stage says sign-off. Overflow counts global-route tracks over the adjusted
 capacity. Up to ``trunk-7`` global routing ended with some edges one track
 over the adjusted capacity but none short of physical tracks. From
-``route-5`` on it ends with none, except ``cols-8``, with one M6 track over
-on one edge, which detailed routing cleared. Detailed routing left no violation in any
+``route-5`` on it ends with none, except ``cols-8`` and the runs with spares,
+with one track over on one edge, which detailed routing cleared. Detailed routing left no violation in any
 run. Area is the standard-cell area without fill.
 
 .. list-table::
@@ -338,7 +338,69 @@ run. Area is the standard-cell area without fill.
      - 1 edge, incremental
      - 0
      - 16,426, 16,446
-
+   * - spares-1
+     - before 46e4823
+     - GDS
+     - +0.5
+     - 0
+     - not read
+     - 1 edge
+     - 0
+     - 16,774
+   * - spares-3
+     - ac952c4
+     - GDS, sign-off logic PASS
+     - +28.1
+     - 0
+     - +5.6
+     - 1 edge
+     - 0
+     - 16,893
+   * - eco-spares-3
+     - ac952c4
+     - ECO GDS, no cell changed
+     - +28.3
+     - 0
+     - +5.6
+     - incremental
+     - 0
+     - 16,893
+   * - record-1
+     - ac952c4
+     - sign-off, stopped
+     - electrical FAIL
+     - 0
+     - not read
+     - 1 edge
+     - 0
+     - 16,893
+   * - spares-4
+     - dbf66a2
+     - GDS
+     - +32.9
+     - 0
+     - +5.2
+     - 1 edge
+     - 0
+     - 16,793
+   * - eco-spares-4
+     - dbf66a2
+     - ECO GDS, no cell changed
+     - +33.0
+     - 0
+     - +5.2
+     - incremental
+     - 0
+     - 16,793
+   * - record-2
+     - dbf66a2
+     - both GDS, sign-off PASS, record
+     - +29.6, +30.2
+     - 0
+     - +6.6, +6.6
+     - 1 edge, incremental
+     - 0
+     - 16,793, 16,793
 The records give the cause and fix of each step.
 
 ==============  ================================================================
@@ -378,4 +440,11 @@ eco-bench-1     ``runs/release-1.0.rst``: the ECO bench's latency and
                 stall-count checks after the release, the queue depth
 base-bench-1,   ``runs/release-1.0.rst``: the stall count in both benches
 eco-bench-2
+trial-1 to 4    ``runs/spares.rst``: the halted-series edit mapped onto three
+                spare plans of the base before routing
+spares-1 to 4   ``runs/spares.rst``: the base with spare groups, the scatter
+                kept to the logic, tie net names, the scan enable's trunk
+eco-spares-1,   ``runs/spares.rst``: the ECO in metal only, no cell added,
+3 and 4         removed, resized or moved
+record-1, -2    ``runs/spares.rst``: the sign-off runs that renew the record
 ==============  ================================================================
