@@ -401,6 +401,7 @@ run. Area is the standard-cell area without fill.
      - 1 edge, incremental
      - 0
      - 16,793, 16,793
+
 The records give the cause and fix of each step.
 
 ==============  ================================================================

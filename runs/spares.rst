@@ -58,18 +58,17 @@ release 1.0 ECO layout with its 25 new flops renamed to spare names (such as
 unused spares added, two tie cells, two spare flops on ungated leaves and
 three gates. A base netlist got the same unused spares.
 
-================================================  ==================  ======
-Run on the trial netlists                         Result              Time
-================================================  ==================  ======
-Sign-off ``equiv``, ECO                           PASS, 6 of 6 items  59 s
-Sign-off ``equiv``, base                          PASS, 6 of 6 items  49 s
-Own equivalence check, ECO, no register map       undecided (exit 2)  759 s
-Own equivalence check, ECO, with the map          EQUIVALENT          15 s
-Own check, map with two lanes' ``halted`` swapped undecided (exit 2)  763 s
-Own check, map with six faults                    refused before the  a few s
-                                                  proof
-Own equivalence check, base, job unchanged        EQUIVALENT          22 s
-================================================  ==================  ======
+=================================================  ========================  =======
+Run on the trial netlists                          Result                    Time
+=================================================  ========================  =======
+Sign-off ``equiv``, ECO                            PASS, 6 of 6 items        59 s
+Sign-off ``equiv``, base                           PASS, 6 of 6 items        49 s
+Own equivalence check, ECO, no register map        undecided (exit 2)        759 s
+Own equivalence check, ECO, with the map           EQUIVALENT                15 s
+Own check, map with two lanes' ``halted`` swapped  undecided (exit 2)        763 s
+Own check, map with six faults                     refused before the proof  a few s
+Own equivalence check, base, job unchanged         EQUIVALENT                22 s
+=================================================  ========================  =======
 
 The sign-off command pairs renamed registers by itself. The project's check
 takes the ECO stage's map of used spare flops to registers and renames a copy
