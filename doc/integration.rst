@@ -38,8 +38,10 @@ Node word bit 0                Stored and ignored        Set: the leg is dropped
 ``EVENTS[lane]``               Counts every leg          Leaves out dropped legs
 Latency to the first event     11 cycles                 11 + k cycles when the
                                                          first k legs are dropped
-Sign-off                       Passed in the release     Passed in
-                               run ``signoff-5``         ``eco-signoff-1``
+Sign-off                       Passed in the release     Passed in the release
+                               run ``release-1.1``       run ``release-1.1``
+Spare cells                    3,450, listed in the      3,309 left unused, listed
+                               hand-off                  in the hand-off
 Hand-off views                 Built, see Hand-off       Built, see Hand-off
                                views                     views
 =============================  ========================  ==========================
@@ -92,25 +94,25 @@ The block's own clock trees delay each clock from its pin to the registers.
 Balance the chip's clock tree to the mean arrival at the port registers, which
 the hand-off timing views include. The table gives the mean arrivals at the
 port registers of each interface from ``make clock-latency`` on the base
-layout of the run ``signoff-5`` (commit e91a027), and on the ECO layout of
-commit 510442c built on it. Release 1.0 (run ``release-1.0``) holds the same
-layouts.
+layout of the run ``record-2`` (commit dbf66a2), and on the ECO layout built
+on it. Release 1.1 (run ``release-1.1``) holds the same layouts.
 
 =====================  ==============  ==========  ==========  ==========
 Port registers         Clock           SS          TT          FF
 =====================  ==============  ==========  ==========  ==========
-Ingress (253)          ``core_clk``    522.7 ps    391.4 ps    317.3 ps
-Credits (8)            ``core_clk``    523.6 ps    390.2 ps    314.7 ps
-``dst_link_up`` (1)    ``core_clk``    538.5 ps    401.5 ps    323.7 ps
-Destinations (520)     ``core_clk``    527.3 ps    392.8 ps    317.0 ps
-Host (88)              ``fabric_clk``  195.7 ps    145.6 ps    117.7 ps
+Ingress (253)          ``core_clk``    503.1 ps    375.4 ps    303.2 ps
+Credits (8)            ``core_clk``    504.5 ps    375.7 ps    303.0 ps
+``dst_link_up`` (1)    ``core_clk``    509.1 ps    379.8 ps    307.1 ps
+Destinations (520)     ``core_clk``    511.0 ps    381.7 ps    308.9 ps
+Host (88)              ``fabric_clk``  192.2 ps    142.6 ps    114.9 ps
 =====================  ==============  ==========  ==========  ==========
 
 The ECO revision's arrivals are within 0.2 ps of these at every interface and
-corner, since the ECO leaves the clock tree as it is and adds 25 flops to
-existing leaves. Each port register lies within 17.1 ps of its interface's
-mean at SS, and sign-off's port skew, taken against the mean of all port
-registers, is 20.7 ps against its limit of 35.7 ps. The arrivals follow the
+corner, since the ECO leaves the clock tree as it is and its 25 flops are
+spare flops that were sinks of the tree already. Each port register lies
+within 25.2 ps of its interface's mean at SS, and sign-off's port skew, taken
+against the mean of all port registers, is 20.2 ps against its limit of
+35.7 ps. The arrivals follow the
 layout, so balance the chip to the figures of the layout that you take.
 
 Each reset is active low, asynchronous at the port and synchronized inside the
@@ -178,10 +180,10 @@ Feed points                       95 on VDD and 114 on VSS
 
 The static drop was planned within 3% per rail with 3 mW per node memory,
 1 mW per head table and 1.5 mW per queue, and the release run
-``release-1.0`` measured 2.66% on VDD and 2.55% on VSS. Because the drops of the chip's grid
+``release-1.1`` measured 2.66% on VDD and 2.55% on VSS. Because the drops of the chip's grid
 and the block's grid add, the chip must hold its own share of the drop budget
-at these points. The ECO revision adds 141 cells and leaves the grid as
-it is.
+at these points. The ECO revision adds no cell and leaves the grid as it
+is.
 
 Hand-off views
 ==============
@@ -245,15 +247,15 @@ Before it passes a revision, ``make handoff`` checks that:
 * the same comparison rejects a copy of the abstract in which ``dst_data[0]``
   is moved by 1 um.
 
-``make handoff`` in the release run ``release-1.0`` (commit 6d60e38) passed
+``make handoff`` in the release run ``release-1.1`` (commit 55afa05) passed
 on both revisions, with these clock-to-output delays of ``dst_valid[0]``.
 
 =========  ================  ================
 Corner     Base revision     ECO revision
 =========  ================  ================
-SS         626.7 ps          626.7 ps
-TT         458.1 ps          458.2 ps
-FF         363.7 ps          363.8 ps
+SS         591.2 ps          591.3 ps
+TT         433.8 ps          433.9 ps
+FF         346.2 ps          346.2 ps
 =========  ================  ================
 
 The pin script places every pin at a position that follows from the
@@ -272,14 +274,14 @@ Estimates
 
 The memories have a typical timing view only, which the flow and sign-off use
 at SS and FF as well, and a stated power instead of a characterized one.
-Every figure that rests on them is an estimate. In the run ``signoff-5``,
-whose layouts release 1.0 keeps, these are:
+Every figure that rests on them is an estimate. In the run ``record-2``,
+whose layouts release 1.1 keeps, these are:
 
 * setup and hold slack on paths into and out of the memories,
-* the memories' clock arrival, 544.0 ps on average at SS against 532.0 ps for
+* the memories' clock arrival, 522.0 ps on average at SS against 509.0 ps for
   the core registers (``make clock-latency``),
 * the static drop, 2.66% on VDD and 2.55% on VSS,
-* the power of the TT workload, 197.9 mW with 167.7 mW of it in the macros.
+* the power of the TT workload, 197.8 mW with 167.7 mW of it in the macros.
 
 The hand-off timing views do not rest on the memories' views. The session that
 writes each of them counts the port paths into or out of a memory, and
@@ -291,8 +293,9 @@ Test
 There are 16 scan chains, chains 0 to 14 on ``core_clk`` and chain 15 on
 ``fabric_clk``. Scan flops have no asynchronous reset. Hold ``scan_en`` low in
 functional operation. The chain lists are written with the layout as
-``scan_chains.txt``. The ECO revision's added flops join the core chains in
-pairs, so each chain keeps its length's parity.
+``scan_chains.txt``. The ECO revision's flops are spare flops of the base,
+joined to the core chains in pairs in metal, so each chain keeps its length's
+parity. Unused spare flops are on no chain, with D, SI and SE tied.
 
 Pin order
 =========

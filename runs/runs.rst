@@ -401,6 +401,15 @@ run. Area is the standard-cell area without fill.
      - 1 edge, incremental
      - 0
      - 16,793, 16,793
+   * - release-1.1
+     - 55afa05
+     - both GDS, release sign-off PASS
+     - +29.6, +30.2
+     - 0
+     - +6.6, +6.6
+     - 1 edge, incremental
+     - 0
+     - 16,793, 16,793
 
 The records give the cause and fix of each step.
 
@@ -448,4 +457,6 @@ spares-1 to 4   ``runs/spares.rst``: the base with spare groups, the scatter
 eco-spares-1,   ``runs/spares.rst``: the ECO in metal only, no cell added,
 3 and 4         removed, resized or moved
 record-1, -2    ``runs/spares.rst``: the sign-off runs that renew the record
+release-1.1     ``runs/release-1.1.rst``: the release run of both revisions with
+                spares, SIGNOFF PASS under the release bars, and hand-off
 ==============  ================================================================
