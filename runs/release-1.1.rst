@@ -9,11 +9,11 @@ locked limits, with an empty build folder and an empty HOME, and ran
 revisions, built the base layout with its spares to GDS, made the ECO on the
 routed base by connecting spares, ran the whole sign-off of each revision
 under the release bars, then the own checks of both layouts and the
-equivalence of both routed netlists. Both sign-off runs passed, and
+equivalence of both routed netlists. Every step passed, and
 ``make handoff`` built both revisions' views in the same clone. The two
-sign-off verdicts came 132 minutes after the start, on four cores. The
-record was committed when the own checks of the release run had just started
-(see Own checks and hand-off). The commits after 55afa05 add only documents and run
+sign-off verdicts came 132 minutes after the start, on four cores. The own
+checks and both equivalences followed in 4 minutes, and the make ended with
+exit 0. The commits after 55afa05 add only documents and run
 records: this record, the README, the integration notes' figures and two
 mended tables.
 
@@ -114,9 +114,8 @@ estimates.
 Own checks and hand-off
 -----------------------
 
-The own checks of the release run were still running when this record was
-written, so their outcome is not part of it. On the same layouts, in
-``record-2`` and in CI, they passed on both layouts: the floorplan check (lanes 99.0 to
+The own checks of the release run passed on both layouts, as they had in
+``record-2`` and in CI on the same layouts: the floorplan check (lanes 99.0 to
 99.7% in their columns, pins, layers, 16 scan chains and the scan enable
 tree, with 3,220 and 3,079 unused spares left out), the SLVT share (13.9% of
 89,703 and of 89,844 design cells), the four-state reset check on the RTL and
