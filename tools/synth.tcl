@@ -60,8 +60,8 @@ set gates [get_cells -hierarchical *u_icg]
 puts "synthesis: [llength $gates] instantiated clock gates kept"
 if {[llength $gates]} { set_dont_touch $gates }
 
-# functional constraints
-read_sdc -read_dir /opt/signoff constraints/margilan_sxe_func.sdc
+# functional constraints of the grade that the layout closes
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # ideal clocks
 # Time the clocks as ideal because every port budget counts from the registers' mean clock arrival, which the layout

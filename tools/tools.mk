@@ -11,10 +11,10 @@ TOOL_VERSIONS := $(shell $(SYNTHESIS) --version; $(LAYOUT_EXE) --version; $(SIMU
 -include tools/sim_checks.mk tools/eqcheck.mk
 
 # synthesis
-# $(1) output folder, $(2) lane count, $(3) sources, rtl/ when empty
+# $(1) output folder, $(2) lane count, $(3) sources, rtl/ when empty. SYNTH_SDC names the constraints.
 define run_synthesis
 mkdir -p $(1)
-$(SYNTHESIS) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synthesis.log
+SYNTH_SDC=$(SYNTH_SDC) $(SYNTHESIS) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synthesis.log
 endef
 
 # cells by module, each module kept apart
