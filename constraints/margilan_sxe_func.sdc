@@ -1,7 +1,11 @@
 # margilan-sxe functional mode
 
 # core clock
-create_clock -name core_clk -period 714 [get_ports core_clk]
+# Take the core period from the speed grade's constraints where they set it before reading this file.
+if {![info exists core_period]} {
+    set core_period 714
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 21 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -87,9 +91,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 # Bound the bridge's crossings to one core period and drop their hold checks. The held address, data and read data stay
 # stable for at least two cycles of the receiving clock before its synchronized request or acknowledge lets them be
 # used, so a hold check across the clocks means nothing, and one core period keeps the data ahead of that control bit.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 714 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # resets
@@ -98,7 +102,7 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # left unconstrained, and the bound sets the limit.
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside 0 [get_ports core_rst_n]
-set_max_delay 714 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set outside [at_mean_arrival fabric_clk]
 set_input_delay {*}$outside 0 [get_ports fabric_rst_n]
