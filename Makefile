@@ -17,7 +17,11 @@ CELL_MODELS := $(sort $(wildcard rtl/models/*.v))
 BENCH_FILES := model/sxe_model.sv tb/sxe_tb.sv
 BENCH_INCLUDES := $(sort $(wildcard tb/*.svh))
 FUNC_SDC := constraints/margilan_sxe_func.sdc
+FUNC_1500_SDC := constraints/margilan_sxe_func_1500.sdc
 SIGNOFF_CONFIG := signoff/margilan_sxe.toml
+
+# Synthesis and layout close the faster grade, whose constraints read those of the 1.4 GHz grade.
+SYNTH_SDC := $(FUNC_1500_SDC)
 
 # content stamps
 # A stage is redone when the content of its inputs or its settings change, whatever the files' dates. Its stamp is
@@ -73,7 +77,7 @@ $(SIM_STAMP):
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/margilan_sxe.synth.v
-SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES) $(TOOL_VERSIONS))
+SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SDC) tools/synth.tcl,LANES=$(LANES) $(TOOL_VERSIONS))
 
 synth: $(SYNTH_STAMP)
 
@@ -97,12 +101,12 @@ $(EQUIV_STAMP): | $(SYNTH_NETLIST)
 
 # layout stages
 LAYOUT_NETLIST := $(SYNTH_NETLIST)
-LAYOUT_SDC := $(FUNC_SDC)
+LAYOUT_SDC := $(FUNC_1500_SDC)
 -include flow/flow.mk flow/handoff.mk
 -include flow/eco.mk
 
 # The layout is redone when the netlist's stamp, the constraints, the layout scripts or settings change.
-LAYOUT_STAMP := $(call stamp,layout,$(LAYOUT_SDC) $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG),$(SYNTH_STAMP) $(LAYOUT_WORK) $(LAYOUT_THREADS) $(TOOL_VERSIONS))
+LAYOUT_STAMP := $(call stamp,layout,$(FUNC_SDC) $(LAYOUT_SDC) $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG),$(SYNTH_STAMP) $(LAYOUT_WORK) $(LAYOUT_THREADS) $(TOOL_VERSIONS))
 
 .PHONY: layout
 
@@ -132,10 +136,15 @@ signoff-early: place
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 6
 
-# Hold the routed layout to the flow's own gates
+# Hold the routed layout to the flow's own gates at the period of each grade
+OPEN_LIST := tb/pending
+GATE_GRADES := :$(FUNC_SDC) _1500:$(FUNC_1500_SDC)
+
 layout-gate: layout
-	$(LAYOUT_MAKE) OPENROAD_EXE=$(LAYOUT_EXE) GATE_PENDING=$(CURDIR)/signoff/pending GATE_SDC=$(CURDIR)/$(FUNC_SDC) \
-	  RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=gate run
+	for grade in $(GATE_GRADES); do \
+	  $(LAYOUT_MAKE) OPENROAD_EXE=$(LAYOUT_EXE) GATE_PENDING=$(CURDIR)/$(OPEN_LIST) GATE_SDC=$(CURDIR)/$${grade#*:} \
+	    GATE_GRADE=$${grade%%:*} RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=gate$${grade%%:*} run || exit 1; \
+	done
 
 # the project's own checks on the final layout of both revisions
 own-checks: layout
@@ -154,7 +163,7 @@ own-checks: layout
 # which compares its figures with that record.
 SIGNOFF_FLAGS ?= -j 4
 
-ECO_SIGNOFF_CONFIG := signoff/margilan_sxe_eco.toml
+ECO_SIGNOFF_CONFIG := signoff/eco/margilan_sxe.toml
 
 eco-signoff-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco-function -j 6
@@ -246,7 +255,7 @@ $(ECO_SIM_STAMP): $(ECO_SOURCE_STAMP)
 # ECO synthesis, with the stages that the equivalence check needs
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/margilan_sxe.synth.v
-ECO_SYNTH_STAMP := $(call stamp,eco-synth,$(FUNC_SDC) tools/synth.tcl,$(ECO_SOURCE_STAMP) LANES=$(LANES) $(TOOL_VERSIONS))
+ECO_SYNTH_STAMP := $(call stamp,eco-synth,$(FUNC_SDC) $(SYNTH_SDC) tools/synth.tcl,$(ECO_SOURCE_STAMP) LANES=$(LANES) $(TOOL_VERSIONS))
 
 eco-synth: $(ECO_SYNTH_STAMP)
 

@@ -30,5 +30,7 @@ synthesis and the equivalence check on the copy. The layout edit is
 by connecting the base's spare cells, in the metal and via layers alone, and
 ``make eco-trial`` maps it onto the spares of the base after its clock tree,
 before the base is routed. The revision's sign-off
-configuration is ``signoff/margilan_sxe_eco.toml``. The behaviour is specified
+configurations are ``signoff/eco/margilan_sxe.toml`` for the 1.4 GHz grade and
+``signoff/eco/margilan_sxe_1500.toml`` for the 1.5 GHz grade, both on
+``signoff/eco/revision.toml``. The behaviour is specified
 in the margilan-sxe Specification, section Halted-series ECO revision.

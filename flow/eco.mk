@@ -1,6 +1,6 @@
 # ECO revision layout
 
-ECO_LAYOUT_WORK ?= $(CURDIR)/build/eco/flow
+ECO_LAYOUT_WORK ?= $(CURDIR)/$(BUILD)/eco/flow
 ECO_LAYOUT_THREADS ?= 4
 ECO_LAYOUT_RESULTS = $(ECO_LAYOUT_WORK)/results/asap7/margilan_sxe/eco
 ECO_LAYOUT_REPORTS = $(ECO_LAYOUT_WORK)/reports/asap7/margilan_sxe/eco
@@ -77,8 +77,10 @@ eco-trial: cts
 .PHONY: eco-layout-gate eco-layout-equiv eco-own-checks
 
 eco-layout-gate: eco-layout
-	$(ECO_LAYOUT_MAKE) GATE_PENDING=$(CURDIR)/signoff/pending GATE_SDC=$(abspath $(LAYOUT_SDC)) \
-	  RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=gate run
+	for grade in $(GATE_GRADES); do \
+	  $(ECO_LAYOUT_MAKE) GATE_PENDING=$(CURDIR)/$(OPEN_LIST) GATE_SDC=$(CURDIR)/$${grade#*:} GATE_GRADE=$${grade%%:*} \
+	    RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=gate$${grade%%:*} run || exit 1; \
+	done
 
 # equivalence of the ECO layout's netlist to the patched RTL, with the patched synthesis as hints and the
 # used spare flops mapped to the registers that they stand for

@@ -2,8 +2,8 @@
 
 LAYOUT_CONFIG := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))config.mk)
 LAYOUT_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-LAYOUT_WORK ?= $(CURDIR)/build/flow
-LAYOUT_NETLIST ?= $(CURDIR)/build/synth/margilan_sxe.synth.v
+LAYOUT_WORK ?= $(CURDIR)/$(BUILD)/flow
+LAYOUT_NETLIST ?= $(CURDIR)/$(BUILD)/synth/margilan_sxe.synth.v
 LAYOUT_SDC ?= $(CURDIR)/constraints/margilan_sxe_func.sdc
 LAYOUT_THREADS ?= 8
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/margilan_sxe/base
@@ -11,7 +11,8 @@ LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/margilan_sxe/base
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/margilan_sxe/base
 
 # The netlist comes from synthesis, so the flow's own synthesis outputs are
-# copied in and marked old to keep make from rebuilding them.
+# copied in and marked old to keep make from rebuilding them. A speed grade's
+# constraints read the functional ones from beside them, so those are copied too.
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_CONFIG) \
   WORK_HOME=$(LAYOUT_WORK) \
@@ -28,11 +29,12 @@ LAYOUT_STAGE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,odb_procs.tcl floorplan.tc
   macros.tcl lane_regions.tcl pdn.tcl scan_stitch.tcl pins.tcl scan_enable.tcl place_repair.tcl clock.tcl \
   clock_trunk.tcl clock_balance.tcl clock_repair.tcl scan_reorder.tcl global_route.tcl route_repair.tcl \
   final.tcl spares.tcl eco_places.tcl)
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG)
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(dir $(LAYOUT_SDC))margilan_sxe_func.sdc $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG)
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/*.odb $(LAYOUT_RESULTS)/*.def $(LAYOUT_RESULTS)/*.sdc
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cp $(dir $(LAYOUT_SDC))margilan_sxe_func.sdc $(LAYOUT_RESULTS)/
 
 # Write a stage's database out as DEF too
 define layout_def
@@ -40,7 +42,7 @@ define layout_def
 	mv $(LAYOUT_RESULTS)/$(1).odb.def $(LAYOUT_RESULTS)/$(1).def
 endef
 
-.PHONY: floorplan place cts route layout-run layout-picture layout-check layout-bumps clock-latency
+.PHONY: floorplan place cts route layout-run layout-picture layout-check layout-bumps clock-latency timing-classes
 
 floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT_MAKE) floorplan
@@ -99,3 +101,13 @@ clock-latency:
 	    RUN_LOG_NAME_STEM=latency_$${corner%:*} run > /dev/null || exit 1; \
 	done
 	cat $(LATENCY_REPORT)
+
+# Sort the routed layout's setup paths by class at the slow corner
+PATHS_SDC ?= $(LAYOUT_SDC)
+PATHS_SLACK_PS ?= 20
+PATHS_JSON ?= $(LAYOUT_REPORTS)/setup_paths.json
+timing-classes:
+	$(LAYOUT_MAKE) CORNER=WC PATHS_DEF=$(LAYOUT_RESULTS)/6_final.def PATHS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	  PATHS_SDC=$(abspath $(PATHS_SDC)) PATHS_SLACK_PS=$(PATHS_SLACK_PS) PATHS_JSON=$(abspath $(PATHS_JSON)) \
+	  RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/../scripts/timing_paths.tcl) RUN_LOG_NAME_STEM=paths run | grep '^Paths\|worst\|tns'
+	python3 scripts/timing_classes.py $(PATHS_JSON) --show 3

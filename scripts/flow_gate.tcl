@@ -103,12 +103,18 @@ if {![file exists $drc_report]} {
 foreach corner [sta::corners] {
   read_spef -corner [$corner name] $::env(RESULTS_DIR)/6_final.spef
 }
+set period [get_property [get_clocks core_clk] period]
 foreach {check key} {max flow_setup_slack min flow_hold_slack} {
+  append key $::env(GATE_GRADE)
   tee -quiet -variable slack_log "report_worst_slack -$check -digits 1"
   if {![regexp "worst slack $check (\\S+)" $slack_log -> slack]} {
     verdict slack_$check 0 "no worst slack in the report"
   } else {
-    verdict slack_$check [expr {$slack >= 0 || [listed $key]}] "worst $check slack $slack ps over both corners"
+    set detail "worst $check slack $slack ps over both corners at a core period of $period ps"
+    if {[listed $key]} {
+      append detail [expr {$slack < 0 ? ", open as $key" : ", but $key is still open"}]
+    }
+    verdict slack_$check [expr {($slack >= 0) != [listed $key]}] $detail
   }
 }
 
