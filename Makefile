@@ -168,11 +168,17 @@ ECO_SIGNOFF_CONFIG := signoff/eco/margilan_sxe.toml
 eco-signoff-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco-function -j 6
 
-# The two whole runs go one after the other, since each takes most of the machine's memory.
+# Sign off the grades that the release names, each by the stem of its limits. The 1.5 GHz grade
+# (margilan_sxe_1500) joins once it passes, so an open grade never holds back a passing one. The whole runs
+# go one after the other, since each takes most of the machine's memory.
+SIGNOFF_GRADES ?= margilan_sxe
+
 signoff: layout eco-layout eco-synth
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/margilan_sxe || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/margilan_sxe_eco || status=1; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade || status=1; \
+	  signoff run signoff/eco/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$${grade}_eco || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(call run_equivalence,$(FINAL_NETLIST)) || status=1; \
 	$(MAKE) --no-print-directory eco-layout-equiv || status=1; \
