@@ -377,7 +377,7 @@ Clocks
      - Hold uncertainty
    * - Core
      - ``core_clk``
-     - 0.714 ns (1.4 GHz)
+     - 0.714 ns (1.4 GHz) or 0.666 ns (1.5 GHz), see Speed grades
      - 10 ns
      - 21 ps
      - 8 ps
@@ -1484,3 +1484,69 @@ Min delays at the ports are 0. ``in_ready`` leaves a register and takes the
 destination ports' output delay. Inputs are driven by ``BUFx4_ASAP7_75t_L``
 and outputs load 4 fF. SLVT cells may make up at most 28% of the cells, and LVT
 cells are not restricted.
+
+Speed grades
+============
+
+The block is closed at two speed grades of the core clock. One layout of each
+revision is signed off at both, so a part can be tested and sold at either.
+Only the core period differs between the grades. The port budgets are the
+neighbours' own delays, which don't shrink when the die is clocked faster, so
+both grades keep them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 GHz grade
+     - 1.5 GHz grade
+   * - ``core_clk`` period in ``func``
+     - 714 ps
+     - 666 ps
+   * - Core setup and hold uncertainty
+     - 21 and 8 ps
+     - 21 and 8 ps
+   * - ``fabric_clk`` period in ``func``, uncertainty
+     - 2.5 ns, 75 and 8 ps
+     - 2.5 ns, 75 and 8 ps
+   * - Scan shift period, both clocks
+     - 10 ns
+     - 10 ns
+   * - Ingress and credit input delay
+     - 320 and 355 ps
+     - 320 and 355 ps
+   * - Destination output delay (``dst_*``, ``in_ready``)
+     - 285 ps
+     - 285 ps
+   * - AHB-Lite input and output delay
+     - 1.25 ns
+     - 1.25 ns
+   * - Power taken for the drop analysis (node memory, head table, queue)
+     - 3.0, 1.0 and 1.5 mW
+     - 3.22, 1.08 and 1.61 mW
+   * - Static drop per rail
+     - at most 3%
+     - at most 3%
+   * - Die area
+     - at most 79,430 um2
+     - at most 79,430 um2
+   * - Events per lane per cycle, latency to the first event
+     - at least 0.99, at most 14 cycles
+     - at least 0.99, at most 14 cycles
+
+The memories' stated power scales with their access rate, so the 1.5 GHz
+grade takes 666/714 of it, rounded up. Every cycle at the ports is the same in
+both grades: the testbench, its 11-cycle idle latency and the behaviour at
+every port are those of the 1.4 GHz grade, so a 1.5 GHz part can stand in for
+a 1.4 GHz part without any change around it.
+
+The 1.5 GHz constraints (``constraints/margilan_sxe_func_1500.sdc``) set the
+core period and read the 1.4 GHz constraints, so every other figure is stated
+once. The crossing and reset bounds follow the core period. Synthesis and the
+layout are closed at 666 ps, and the same layout is judged at both periods.
+
+A part is binned by running its at-speed tests with ``core_clk`` at 666 ps.
+A part that passes is a 1.5 GHz part, and one that fails there but passes at
+714 ps is a 1.4 GHz part. ``fabric_clk`` and the scan shift clock are the same
+in both bins.
+

@@ -103,7 +103,7 @@ if {![file exists $drc_report]} {
 foreach corner [sta::corners] {
   read_spef -corner [$corner name] $::env(RESULTS_DIR)/6_final.spef
 }
-set period [get_property [get_clocks core_clk] period]
+set period [format %.0f [get_property [get_clocks core_clk] period]]
 foreach {check key} {max flow_setup_slack min flow_hold_slack} {
   append key $::env(GATE_GRADE)
   tee -quiet -variable slack_log "report_worst_slack -$check -digits 1"
