@@ -132,6 +132,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+	signoff run signoff/margilan_sxe_1500.toml --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early_1500
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 6
