@@ -81,7 +81,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/margilan_sxe_func.sdc"
+      "constraints/margilan_sxe_func_1500.sdc"
     ]
   },
   "goal": {
