@@ -785,21 +785,42 @@ gates are doubled in every group since, and the AHB slave and the lanes'
 lane's ``rd_out[0]`` pin were dropped, because the edit takes nothing there.
 
 Every spare gate has its inputs on its group's tie nets and its output open.
-Every spare flop has D, SI and SE on the group's high tie net and its clock
-on the clock of the registers around the group (``core_clk`` unless
-``fabric_clk`` registers are the majority within 10 um). In ``spares-4`` every
-group came out on ``core_clk``, so the fabric logic has no spare flop of its
-own clock. It is a sink of that
-clock from the placement on, so the tree builder gives it a leaf of its
-region's tap like any register (see Clock plan): the ungated leaf of its lane
-column's tap, or of the central tap, or of the fabric tree. A spare flop never
-joins a clock gate's leaf, and using it later changes no clock net. A spare
-flop with its clock tied would be an unconstrained endpoint in the base and a
-new clock sink when it is used.
+Every spare flop has D, SI and SE on the group's high tie net. The groups at a
+place of the change take the clock of the register at that place, traced
+through any clock gate to its port, and the scattered groups take
+``core_clk``. The two groups at the AHB slave's ``state[2]`` therefore carry
+the fabric domain's spare flops, four in all, and every other group carries
+two on ``core_clk`` (220 in the base layout ``spares-5``). The flow stops if
+either clock has no spare flop.
+
+Four fabric spare flops are enough for the fabric logic, which is the AHB
+slave and the fabric side of the bridge, 141 flops in all. A late change
+there, such as a further response state or one more registered decode, needs
+one or two flops, and added flops join chain 15 in pairs to keep its parity
+(see Clock leaves and scan), so four allow for two such changes. They are the
+flops of the two groups that the plan already puts at the AHB slave, so they
+cost no cell.
+
+A spare flop is a sink of its clock from the placement on, so the tree
+builder gives it a leaf of its region's tap like any register (see Clock
+plan): the ungated leaf of its lane column's tap or of the central tap, and
+for a fabric spare flop an ungated leaf of the fabric tree beside the AHB
+slave. In ``spares-5`` the flops of one fabric group hang on
+``clknet_leaf_4_fabric_clk``, which also clocks the AHB slave's ``state``
+register, and those of the other on ``clknet_leaf_3_fabric_clk``, which
+clocks the fabric reset synchronizer. The tree builder names the leaves, so
+another layout can give them other names, and the flow's spare count names
+the fabric leaves after the tree is built. A spare flop never joins a clock
+gate's leaf, and using it later changes no clock net. A spare flop with its
+clock tied would be an unconstrained endpoint in the base and a new clock
+sink when it is used.
 
 The spares are made at the end of the placement repair, ahead of
 legalization. The scan chains were stitched after the first global placement,
-so no chain takes a spare, and no chain changes length or parity. Spare gates,
+so no chain takes a spare, and no chain changes length or parity. The fabric
+spare flops stay off chain 15 in the same way. A change that uses one joins
+it to chain 15 beside a fabric register, and takes it also where that
+register sits behind a clock gate, as most fabric registers do. Spare gates,
 tie cells and tie nets get ``dont_touch`` when they are made, so no repair
 buffers, resizes or removes them. Spare flops stay free until the tree is
 built, since the tree builder stops on a ``dont_touch`` flop, and are held

@@ -327,16 +327,43 @@ proc eco_gate {master name point inputs} {
   return $output
 }
 
+# Trace a clock net up to its port through buffers and clock gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set inputs [signal_inputs $inst]
+      if {[llength $inputs] != 1} {
+        return ""
+      }
+      set input [lindex $inputs 0]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # Take a spare scan flop on an ungated leaf of a neighbouring register's
 # clock, near it or near a given point, with the neighbour's scan enable
 # and an output net of its own. The spare's leaf stays as the tree built it.
+# The neighbour may sit behind a clock gate, as most fabric registers do,
+# and the spare is then still on an ungated leaf of the same clock.
 proc eco_flop {name neighbour {point ""}} {
   if {$point eq ""} {
     set point [center $neighbour]
   }
-  set clock [ungated_port [pin_net $neighbour CLK]]
+  set clock [clock_port [pin_net $neighbour CLK]]
   if {$clock eq ""} {
-    utl::error FLW 963 "ECO: [plain_name $neighbour] is not on an ungated leaf"
+    utl::error FLW 963 "ECO: [plain_name $neighbour] has no clock port"
   }
   set flop [take_spare SDFHx1_ASAP7_75t_L $point $clock]
   lappend ::eco_cells $flop

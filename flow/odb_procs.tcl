@@ -315,7 +315,7 @@ proc check_spares {stage} {
   set listing [open $::env(RESULTS_DIR)/spares.txt]
   set faults {}
   set count 0
-  set flops 0
+  set leaves {}
   while {[gets $listing line] >= 0} {
     lassign $line name master group label x y clock
     incr count
@@ -331,10 +331,12 @@ proc check_spares {stage} {
       lappend faults "$name is no longer unused"
     }
     if {$clock ne ""} {
-      incr flops
-      set port [ungated_port [[$inst findITerm CLK] getNet]]
+      set leaf [[$inst findITerm CLK] getNet]
+      set port [ungated_port $leaf]
       if {$port ne $clock} {
         lappend faults "$name is clocked from '$port', not an ungated leaf of $clock"
+      } else {
+        dict lappend leaves $clock [$leaf getName]
       }
     }
   }
@@ -342,5 +344,16 @@ proc check_spares {stage} {
   if {[llength $faults] > 0} {
     utl::error FLW 980 "Spares after $stage: [llength $faults] faults, such as [lrange $faults 0 2]"
   }
-  puts "Spares after $stage: all $count unused and unchanged, $flops flops on ungated leaves"
+
+  # Name the leaves of a clock that has only one or two
+  set counts {}
+  dict for {clock names} $leaves {
+    set distinct [lsort -unique $names]
+    set where "[llength $distinct] leaves"
+    if {[llength $distinct] <= 2} {
+      set where [join $distinct {, }]
+    }
+    lappend counts "[llength $names] on $clock ($where)"
+  }
+  puts "Spares after $stage: all $count unused and unchanged, flops on ungated leaves: [join $counts {, }]"
 }

@@ -28,18 +28,61 @@ set place_groups {
 set spare_reach [expr {25 * $dbu}]
 set macro_clearance [expr {4 * $dbu}]
 
-# Find the places of the change
+# Find each register's clock port, through the clock gates
+set clock_ports {}
+foreach name {core_clk fabric_clk} {
+  dict set clock_ports $name [[$block findBTerm $name] getNet]
+}
+set registers {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    set port ""
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL" && $port eq ""} {incr depth} {
+      if {[llength [$net getBTerms]] > 0} {
+        set port [[lindex [$net getBTerms] 0] getName]
+        break
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set clock_input [[$driver getInst] findITerm CLK]
+      if {$clock_input eq "NULL"} {
+        set clock_input [lindex [signal_inputs [$driver getInst]] 0]
+      }
+      set net [$clock_input getNet]
+    }
+    if {[dict exists $clock_ports $port]} {
+      lappend registers [list $port {*}[center $inst]]
+    }
+  }
+}
+
+# Find the places of the change. The groups at a place take the clock of
+# the register there, so the groups at the AHB slave carry the fabric
+# domain's spare flops.
 index_instances
 set ::eco_anchors {}
 source $::env(SPARE_PLACES)
 set points {}
 foreach anchor $::eco_anchors {
   lassign $anchor label point
+  lassign $point x y
   foreach {pattern count} $place_groups {
     if {[string match $pattern $label]} {
+      set clock ""
+      set closest 1e18
+      foreach register $registers {
+        lassign $register port register_x register_y
+        set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+        if {$distance < $closest} {
+          set clock $port
+          set closest $distance
+        }
+      }
       for {set copy 0} {$copy < $count} {incr copy} {
-        lassign $point x y
-        lappend points [list $label $x [expr {$y + $copy * 3 * $dbu}]]
+        lappend points [list $label $x [expr {$y + $copy * 3 * $dbu}] $clock]
       }
       break
     }
@@ -108,7 +151,7 @@ while {1} {
   }
   set x [lindex $samples [expr {2 * $at}]]
   set y [lindex $samples [expr {2 * $at + 1}]]
-  lappend points [list scatter $x $y]
+  lappend points [list scatter $x $y core_clk]
   set updated {}
   foreach {sample_x sample_y} $samples distance $nearest {
     lappend updated [expr {min($distance, abs($sample_x - $x) + abs($sample_y - $y))}]
@@ -118,58 +161,17 @@ while {1} {
 puts [format "Spares: %d groups, %d at the places of the halted-series change, every place of the logic\
   within %.1f um of one" [llength $points] $anchored [expr {double($farthest) / $dbu}]]
 
-# Give each group the clock of the registers around it
-set clock_ports {}
-foreach name {core_clk fabric_clk} {
-  dict set clock_ports $name [[$block findBTerm $name] getNet]
-}
-set registers {}
-foreach inst [$block getInsts] {
-  if {[is_register $inst]} {
-    set port ""
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL" && $port eq ""} {incr depth} {
-      if {[llength [$net getBTerms]] > 0} {
-        set port [[lindex [$net getBTerms] 0] getName]
-        break
-      }
-      set driver [driver_of $net]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set clock_input [[$driver getInst] findITerm CLK]
-      if {$clock_input eq "NULL"} {
-        set clock_input [lindex [signal_inputs [$driver getInst]] 0]
-      }
-      set net [$clock_input getNet]
-    }
-    if {[dict exists $clock_ports $port]} {
-      lappend registers [list $port {*}[center $inst]]
-    }
-  }
-}
-proc nearby_clock {x y registers radius} {
-  set votes [dict create core_clk 0 fabric_clk 0]
-  foreach register $registers {
-    lassign $register port rx ry
-    if {abs($rx - $x) < $radius && abs($ry - $y) < $radius} {
-      dict incr votes $port
-    }
-  }
-  expr {[dict get $votes fabric_clk] > [dict get $votes core_clk] ? "fabric_clk" : "core_clk"}
-}
-
 # Make the groups. Gates and tie cells are held from the start, and flops stay
 # free until the clock tree is built, since a held flop stops the tree builder.
 set listing [open $::env(RESULTS_DIR)/spares.txt w]
 set row_width [expr {6 * $dbu}]
 set row_height [[$db findMaster TIEHIx1_ASAP7_75t_L] getHeight]
 set count 0
+set flops {}
 set index 0
 foreach point $points {
-  lassign $point label x y
+  lassign $point label x y clock
   set group [format g%02d $index]
-  set clock [nearby_clock $x $y $registers [expr {10 * $dbu}]]
   set region "central band"
   foreach column [lane_columns] {
     lassign $column lane band west x0 x1 y0 y1
@@ -238,9 +240,20 @@ foreach point $points {
     puts $listing [list [$inst getName] [$master getName] $group $label \
       [format %.2f [expr {double($x) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]] \
       [expr {[is_register $inst] ? $clock : ""}] $region]
+    if {[is_register $inst]} {
+      dict incr flops $clock
+    }
     incr count
   }
 }
 close $listing
-puts "Spares: $count cells in [llength $points] groups, listed in spares.txt"
+puts "Spares: $count cells in [llength $points] groups, listed in spares.txt, flops on\
+  [join [lmap {clock number} $flops {list $clock $number}] {, }]"
+
+# Stop if a clock domain has no spare flop, since a change in it could add no register
+foreach clock [dict keys $clock_ports] {
+  if {![dict exists $flops $clock]} {
+    utl::error FLW 982 "Spares: no spare flop on $clock"
+  }
+}
 check_spares placement
