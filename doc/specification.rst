@@ -830,11 +830,18 @@ after the clock tree, before and after global routing and on the routed
 layout. It stops if a spare is lost, resized, swapped or used, or if a spare
 flop's leaf does not reach its clock's port through buffers alone.
 
-An unused spare is known by its connections, never by its name. It is a
-standard cell other than a tie cell whose every signal input except its clock
-is on a net that a tie cell drives and no port shares, and whose outputs drive
-nothing. A spare tie cell drives only unused spares. A spare that a change
-uses keeps its name and is design logic from then on. The flow's count, the
+An unused spare is a cell of the spare listing whose connections show it
+unused. It is a standard cell other than a tie cell whose every signal input
+except its clock is on a net that a tie cell drives and no port shares, and
+whose outputs drive nothing. A spare tie cell is a listed tie cell that drives
+only unused spares. The listing keeps design cells out, so a design cell that
+a change cuts loose, with its inputs tied and its output open, stays design
+logic. The connections decide the rest. A spare that a change uses keeps its
+name and its line in the listing but fails the connection test, so it is
+design logic from then on, and no spare is found by its name alone. Every
+script reads the base's listing from ``SPARE_LISTING``, which make sets to the
+base layout's ``spares.txt`` for the checks of both revisions, and stops if it
+finds no listing or a listed cell that the layout lacks. The flow's count, the
 ECO stage, the floorplan check (lane shares and scan chains), the SLVT share
 and the scan-chain listing all use this rule, in the layout scripts' procedure
 and in one Python function for the netlist scripts. The own checks treat the
@@ -843,8 +850,11 @@ spares as follows.
 * The SLVT share of a layout counts unused spares and spare tie cells apart
   and leaves them out. A used spare counts as a design cell.
 * The floorplan check leaves unused spares out of the lane shares and the scan
-  checks and says how many. A used spare flop must be on a chain, with its
-  scan enable on the tree.
+  checks and says how many. The lane shares label a used spare flop by its
+  place, the lane column that holds it or else the central band, because the
+  lane cone labels a register by the module path in its name, which a spare
+  lacks. A used spare gate takes the lane of its cone like any gate. A used
+  spare flop must be on a chain, with its scan enable on the tree.
 * The scan shift check takes no unused spare flop into a chain, and a used one
   must be on a chain like any other flop.
 * The four-state reset check needs nothing for spares. An unused spare drives

@@ -12,6 +12,10 @@ ECO_LAYOUT_BASE ?= $(LAYOUT_RESULTS)
 ECO_EDIT ?= $(LAYOUT_SCRIPTS)/eco_halted.tcl
 ECO_PLACES ?= $(LAYOUT_SCRIPTS)/eco_places.tcl
 
+# Every script that tells an unused spare from design logic reads the listing written when the base's spares
+# were made, in the layout stages, the own checks and the ECO alike.
+export SPARE_LISTING ?= $(LAYOUT_RESULTS)/spares.txt
+
 # The ECO is a variant of the stock flow in a work folder of its own, so its final report, parasitics and GDS
 # come from the flow's own steps.
 ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -90,9 +94,10 @@ eco-layout-equiv: eco-layout eco-synth
 	$(call run_equivalence,$(ECO_LAYOUT_FINAL)/final.v,$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_CHECKS_DIR)/equivalence-layout,$(ECO_LAYOUT_FINAL)/eco_register_map.txt)
 
 # The project's own checks on the ECO layout. The flow's own targets read the ECO variant's results through
-# these settings.
+# these settings, and the spares through the base's listing, which still names the spares that the ECO used.
 ECO_LAYOUT_VIEW = LAYOUT_WORK=$(ECO_LAYOUT_WORK) LAYOUT_RESULTS=$(ECO_LAYOUT_RESULTS) \
-  LAYOUT_REPORTS=$(ECO_LAYOUT_REPORTS) LAYOUT_LOGS=$(ECO_LAYOUT_LOGS) LAYOUT_THREADS=$(ECO_LAYOUT_THREADS) FLOW_VARIANT=eco
+  LAYOUT_REPORTS=$(ECO_LAYOUT_REPORTS) LAYOUT_LOGS=$(ECO_LAYOUT_LOGS) LAYOUT_THREADS=$(ECO_LAYOUT_THREADS) FLOW_VARIANT=eco \
+  SPARE_LISTING=$(ECO_LAYOUT_BASE)/spares.txt
 
 eco-own-checks: eco-layout eco-source
 	status=0; \

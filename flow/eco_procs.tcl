@@ -52,8 +52,10 @@ proc eco_net {name} {
 
 # spare cells
 
-# Index the unused spares of the routed base by master, each with its place
+# Index the unused spares of the routed base by master, each with its place,
+# after the base's own listing
 proc index_spares {} {
+  read_spare_listing $::env(ECO_LAYOUT_BASE)/spares.txt
   set ::spare_pool {}
   set ::spare_roles {}
   foreach inst [unused_spares] {

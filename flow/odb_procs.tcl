@@ -250,12 +250,53 @@ proc is_tie_net {net} {
   expr {$driver ne "NULL" && [is_tie_cell [$driver getInst]]}
 }
 
-# An unused spare is known by its connections alone, never by its name: every
-# input but the clock is on a tie net, and no output has a load. A spare that
-# a change uses keeps its name and is design logic from then on.
+# Read the listing that was written when the spares were made, from
+# SPARE_LISTING or else the stage's results. A cell that it does not name is
+# design logic, even with its inputs tied and its output open, as a cell that
+# a change has cut loose would be.
+proc read_spare_listing {{path ""}} {
+  if {$path eq "" && [info exists ::env(SPARE_LISTING)]} {
+    set path $::env(SPARE_LISTING)
+  }
+  if {$path eq "" && [info exists ::env(RESULTS_DIR)]} {
+    set path $::env(RESULTS_DIR)/spares.txt
+  }
+  if {$path eq "" || ![file readable $path]} {
+    utl::error FLW 981 "No spare listing at '$path', so unused spares cannot be told from design logic"
+  }
+  set block [ord::get_db_block]
+  set ::spare_listing {}
+  set missing {}
+  set listing [open $path]
+  while {[gets $listing line] >= 0} {
+    set name [lindex $line 0]
+    dict set ::spare_listing $name 1
+    if {[$block findInst $name] eq "NULL"} {
+      lappend missing $name
+    }
+  }
+  close $listing
+  if {[llength $missing] > 0} {
+    utl::error FLW 983 "[llength $missing] cells of the spare listing $path are not in the layout,\
+      such as [lindex $missing 0]"
+  }
+  puts "Spares: [dict size $::spare_listing] cells listed in $path"
+}
+
+proc is_listed_spare {inst} {
+  if {![info exists ::spare_listing]} {
+    read_spare_listing
+  }
+  dict exists $::spare_listing [$inst getName]
+}
+
+# An unused spare is a cell of the spare listing whose connections show it
+# unused: every input but the clock is on a tie net, and no output has a load.
+# The listing only keeps design cells out. A spare that a change uses keeps
+# its name and is design logic from then on.
 proc is_unused_spare {inst} {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [is_tie_cell $inst]} {
+  if {[$master getType] ne "CORE" || [is_tie_cell $inst] || ![is_listed_spare $inst]} {
     return 0
   }
   set inputs {}
@@ -277,9 +318,9 @@ proc is_unused_spare {inst} {
   expr {[llength $inputs] > 0}
 }
 
-# A spare group's tie cell: every load on its net is an unused spare
+# A spare group's tie cell: a listed tie cell whose every load is an unused spare
 proc is_spare_tie {inst} {
-  if {![is_tie_cell $inst]} {
+  if {![is_tie_cell $inst] || ![is_listed_spare $inst]} {
     return 0
   }
   set net [driven_net $inst]

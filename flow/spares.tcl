@@ -247,6 +247,7 @@ foreach point $points {
   }
 }
 close $listing
+read_spare_listing $::env(RESULTS_DIR)/spares.txt
 puts "Spares: $count cells in [llength $points] groups, listed in spares.txt, flops on\
   [join [lmap {clock number} $flops {list $clock $number}] {, }]"
 

@@ -132,13 +132,49 @@ verdict lane_bands [expr {[llength $misplaced] == 0 && [dict size $node_memories
   [format "%d node memories, central band %.1f to %.1f um; off plan: %s" \
     [dict size $node_memories] $south_top $north_bottom $misplaced]
 
-# Each lane's cells in its own column
+# Label each spare flop that a change used by its place, the lane column
+# that holds it or else the central band. The lane cone labels a register by
+# the module path in its name, which a spare flop lacks, so it would take the
+# flop for central logic and drop the gates that feed it from their lane.
 interp recursionlimit {} 100000
+set columns [lane_columns]
+array unset lane_cone
+set used_spare_flops 0
+foreach inst $cells {
+  if {![is_register $inst] || ![is_listed_spare $inst] || [dict exists $spare_cells $inst]} {
+    continue
+  }
+  lassign [center $inst] x y
+  set label central
+  foreach column $columns {
+    lassign $column lane band west memory_west memory_east bottom top
+    if {$x >= $west && $x <= $memory_west && $y >= $bottom && $y <= $top} {
+      set label $lane
+    }
+  }
+  set lane_cone($inst) [list $label]
+  incr used_spare_flops
+}
+
+# Give every other cell the lane that its cone reaches, as the fences did
+set members {}
+foreach inst $cells {
+  if {[[$inst getMaster] getType] ne "CORE" || [dict exists $spare_cells $inst]} {
+    continue
+  }
+  set labels [lane_reach $inst 1]
+  if {[llength $labels] == 1 && [lindex $labels 0] ne "central"} {
+    dict set members $inst [lindex $labels 0]
+  }
+}
+array unset lane_cone
+puts "Check: $used_spare_flops used spare flops labelled by their place"
+
+# Each lane's cells in its own column
 set least_share 90.0
-set members [dict filter [lane_cells] script {inst owner} {expr {![dict exists $spare_cells $inst]}}]
 set shares {}
 set short {}
-foreach column [lane_columns] {
+foreach column $columns {
   lassign $column lane band west memory_west memory_east bottom top
   set inside 0
   set count 0

@@ -78,13 +78,37 @@ def port_bit(name, ports):
     return re.sub(r"\[\d+\]$", "", name) in ports
 
 
-# Find the unused spares and spare tie cells by their connections alone.
+# Read the names in the listing written when the spares were made, from
+# SPARE_LISTING when no path is given
+def read_listing(path=None):
+    path = path or os.environ.get("SPARE_LISTING")
+    if not path:
+        raise SystemExit("spare cells: no spare listing given (SPARE_LISTING), "
+                         "so unused spares cannot be told from design logic")
+    try:
+        with open(path) as listing:
+            names = {line.split()[0] for line in listing if line.strip()}
+    except OSError as error:
+        raise SystemExit(f"spare cells: cannot read the spare listing: {error}")
+    print(f"spare cells: {len(names)} cells listed in {path}", flush=True)
+    return names
+
+
+# Find the unused spares and spare tie cells: cells of the spare listing
+# whose connections show them unused. A cell that the listing does not name
+# is design logic, even with its inputs tied and its output open.
 # A net in shared meets a port or an assign. It never counts as a tie net,
 # and on an output it counts as a load, so such a spare is taken as used.
-def find_spares(cells, pins, masters, shared):
+def find_spares(cells, pins, masters, shared, listed=None):
     unknown = sorted({cell for cell in cells.values() if cell not in masters})
     if unknown:
         raise SystemExit(f"spare cells: no LEF macro for {', '.join(unknown[:5])}")
+    if listed is None:
+        listed = read_listing()
+    missing = sorted(listed - set(cells))
+    if missing:
+        raise SystemExit(f"spare cells: {len(missing)} cells of the spare listing are not in the netlist, "
+                         f"such as {missing[0]}")
 
     on_net = defaultdict(list)
     for instance, connections in pins.items():
@@ -107,7 +131,7 @@ def find_spares(cells, pins, masters, shared):
     unused = set()
     for instance, cell in cells.items():
         master = masters[cell]
-        if master.kind != "CORE":
+        if master.kind != "CORE" or instance not in listed:
             continue
         loaded = False
         for pin in master.outputs():
@@ -124,7 +148,7 @@ def find_spares(cells, pins, masters, shared):
     ties = set()
     for instance, cell in cells.items():
         master = masters[cell]
-        if not master.is_tie():
+        if not master.is_tie() or instance not in listed:
             continue
         nets = [single_net(instance, pin) for pin in master.outputs()]
         nets = [net for net in nets if net is not None]
@@ -134,3 +158,4 @@ def find_spares(cells, pins, masters, shared):
         if all(other in unused for other in loads):
             ties.add(instance)
     return unused, ties
+
