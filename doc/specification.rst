@@ -863,9 +863,18 @@ spares as follows.
   unused spare flop is a register that nothing reads, and both checks pass it
   with no setting. In the ECO revision the sign-off command pairs the used
   spare flops with the patched RTL's registers by itself. The project's check
-  takes the map of used spare flops to registers that the ECO stage writes,
-  after it has checked that every mapped instance is a flop and every register
-  is in the RTL, and a map that swaps two lanes' ``halted`` flops fails.
+  takes the map of used spare flops to registers that the ECO stage writes
+  and checks it against the spares before anything is proved. Every mapped
+  instance must be a spare flop of the base layout by the rule above that the
+  ECO layout uses, every used spare flop must be mapped, and the module of
+  each register must own a named cell (a register, clock gate or memory) that
+  the flop's data input comes from or its output reaches through gates,
+  buffers and other spares. The check then makes sure that every mapped
+  instance is a flop and every register is in the RTL. A map that swaps two
+  lanes' ``halted`` flops or lacks an entry fails there within seconds, where
+  the proof would only end undecided. A swap of two registers of one module,
+  such as ``halt_clear[0]`` and ``halt_clear[1]``, passes the map check and is
+  left to the proof.
 
 Pins
 ----

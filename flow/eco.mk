@@ -87,9 +87,11 @@ eco-layout-gate: eco-layout
 	done
 
 # equivalence of the ECO layout's netlist to the patched RTL, with the patched synthesis as hints and the
-# used spare flops mapped to the registers that they stand for
+# used spare flops mapped to the registers that they stand for, the map checked first against the base's spares
 ECO_CHECKS_DIR ?= $(CURDIR)/build/eco/checks
 
+eco-layout-equiv: export EQCHECK_SPARE_BASE = $(ECO_LAYOUT_BASE)/6_final.v
+eco-layout-equiv: export EQCHECK_SPARE_LISTING = $(ECO_LAYOUT_BASE)/spares.txt
 eco-layout-equiv: eco-layout eco-synth
 	$(call run_equivalence,$(ECO_LAYOUT_FINAL)/final.v,$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_CHECKS_DIR)/equivalence-layout,$(ECO_LAYOUT_FINAL)/eco_register_map.txt)
 

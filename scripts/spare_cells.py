@@ -1,8 +1,10 @@
 # Spare cell rule for netlists read as text
 
+import argparse
 import glob
 import os
 import re
+import sys
 from collections import defaultdict
 
 
@@ -159,3 +161,126 @@ def find_spares(cells, pins, masters, shared, listed=None):
             ties.add(instance)
     return unused, ties
 
+
+def module_of(name):
+    return name.rsplit(".", 1)[0] if "." in name else ""
+
+
+# Give the modules of the named cells that a flop's data input comes from and
+# its output reaches, through gates, buffers and spares, which carry no module
+# path. Scan and clock pins are left out, since the chain runs past any flop.
+def neighbour_modules(netlist, masters, instance, limit=20000):
+    def pins_of(name, direction):
+        master = masters[netlist.cells[name]]
+        found = []
+        for pin, nets in netlist.pins[name].items():
+            pin_direction, use = master.pins.get(pin, ("", ""))
+            if pin_direction == direction and use == "SIGNAL" and pin not in ("SI", "SE"):
+                found.extend(nets)
+        return found
+
+    modules = set()
+    for direction, onward in (("INPUT", "INPUT"), ("OUTPUT", "OUTPUT")):
+        pending = list(pins_of(instance, direction))
+        seen_nets = set()
+        seen_cells = {instance}
+        while pending and len(seen_cells) < limit:
+            net = pending.pop()
+            if net in seen_nets:
+                continue
+            seen_nets.add(net)
+            if direction == "INPUT" and net in netlist.assign_driver:
+                pending.append(netlist.assign_driver[net])
+            if direction == "OUTPUT":
+                pending.extend(netlist.assigned_from.get(net, []))
+            for other, pin in netlist.loads.get(net, []):
+                master = masters[netlist.cells[other]]
+                pin_direction, use = master.pins.get(pin, ("", ""))
+                wanted = "OUTPUT" if direction == "INPUT" else "INPUT"
+                if other in seen_cells or pin_direction != wanted or use != "SIGNAL" or pin in ("SI", "SE"):
+                    continue
+                seen_cells.add(other)
+                if "." in other:
+                    modules.add(module_of(other))
+                else:
+                    pending.extend(pins_of(other, onward))
+    return modules
+
+
+def read_map(path):
+    entries = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                raise SystemExit(f"spare map: line {number} of {path} is not 'instance register'")
+            entries.append((number, words[0], words[1]))
+    return entries
+
+
+# Check a register map of an ECO layout against the base's spares, before
+# any proof: every mapped instance is a spare flop of the base that the layout
+# uses, every used spare flop is mapped, and the module of each register has
+# a named cell beside the flop
+def check_register_map(arguments):
+    sys.dont_write_bytecode = True
+    from scan_chains import read_netlist
+
+    masters = read_lef(kit_lefs())
+    listed = read_listing(arguments.listing)
+
+    def spares_of(path):
+        print(f"spare map: reading {path}", flush=True)
+        netlist = read_netlist(path, arguments.top)
+        shared = {net for net in netlist.loads if port_bit(net, netlist.ports)}
+        shared |= set(netlist.assigned_from) | set(netlist.assign_driver)
+        unused, _ = find_spares(netlist.cells, netlist.pins, masters, shared, listed)
+        return netlist, unused
+
+    def is_flop(cell):
+        return any(use == "CLOCK" for _, use in masters[cell].pins.values())
+
+    base, base_unused = spares_of(arguments.base)
+    layout, layout_unused = spares_of(arguments.netlist)
+    spare_flops = {name for name in base_unused if is_flop(base.cells[name])}
+    used = {name for name in spare_flops if name in layout.cells and name not in layout_unused}
+    print(f"spare map: {len(spare_flops)} spare flops in the base, {len(used)} used in the layout", flush=True)
+
+    faults = []
+    mapped = {}
+    for number, instance, register in read_map(arguments.map):
+        if instance in mapped:
+            faults.append(f"line {number}: {instance} is mapped twice")
+        mapped[instance] = register
+        if instance not in spare_flops:
+            faults.append(f"line {number}: {instance} is not a spare flop of the base")
+        elif instance not in used:
+            faults.append(f"line {number}: {instance} is a spare flop that the layout leaves unused")
+        else:
+            module = module_of(register)
+            neighbours = neighbour_modules(layout, masters, instance)
+            if module and not any(name == module or name.startswith(module + ".") for name in neighbours):
+                faults.append(f"line {number}: {instance} stands for {register}, but the cells beside it belong "
+                              f"to {', '.join(sorted(neighbours)[:3]) or 'no module'}")
+    for name in sorted(used - set(mapped)):
+        faults.append(f"{name} is a used spare flop with no register in the map")
+
+    for fault in faults:
+        print(f"spare map: {fault}")
+    if faults:
+        print(f"spare map: FAIL, {len(faults)} {'fault' if len(faults) == 1 else 'faults'} in {arguments.map}")
+        return 1
+    print(f"spare map: PASS, {len(mapped)} used spare flops mapped, each beside its register's module")
+    return 0
+
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="Check an ECO layout's register map against the base's spares.")
+    parser.add_argument("netlist", help="the ECO layout's netlist")
+    parser.add_argument("--map", required=True, help="the map, one line 'instance register' per used spare flop")
+    parser.add_argument("--base", required=True, help="the base layout's netlist")
+    parser.add_argument("--listing", required=True, help="the base's spare listing")
+    parser.add_argument("--top", default="margilan_sxe")
+    sys.exit(check_register_map(parser.parse_args()))
