@@ -15,8 +15,11 @@ EQCHECK_BUDGET_S ?= 3600
 
 # Flops that carry spare names need a map, one line 'instance register' each, such as
 # 'spare_g13_sdfhx1_1 g_lane[3].u_lane.halted$_DFF_P_'. Without one the search for register relations runs out
-# of budget.
+# of budget. The map is checked against the spares of the base layout, whose netlist and spare listing must be
+# given with it, before anything is proved, since a wrong map ends only as an undecided proof.
 EQCHECK_REGISTER_MAP ?=
+EQCHECK_SPARE_BASE ?=
+EQCHECK_SPARE_LISTING ?=
 
 EQCHECK_LIBRARY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_LIBRARIES := $(foreach flavor,LVT SLVT RVT,$(sort $(wildcard $(EQCHECK_LIBRARY_DIR)/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*))) \
@@ -32,6 +35,14 @@ eqcheck:
 	@test -d "$(EQCHECK_HINTS)" || { echo "eqcheck: no synthesis stages at $(EQCHECK_HINTS)"; exit 1; }
 	@test -z "$(EQCHECK_REGISTER_MAP)" || test -f "$(EQCHECK_REGISTER_MAP)" \
 	    || { echo "eqcheck: no register map at $(EQCHECK_REGISTER_MAP)"; exit 1; }
+	@test -z "$(EQCHECK_REGISTER_MAP)" || { test -f "$(EQCHECK_SPARE_BASE)" && test -f "$(EQCHECK_SPARE_LISTING)"; } \
+	    || { echo "eqcheck: FAIL, a register map needs the base layout's netlist (EQCHECK_SPARE_BASE) and spare listing (EQCHECK_SPARE_LISTING)"; exit 1; }
+	@if [ -n "$(EQCHECK_REGISTER_MAP)" ]; then \
+	    echo "eqcheck: checking $(EQCHECK_REGISTER_MAP) against the spares of $(EQCHECK_SPARE_BASE)"; \
+	    python3 scripts/spare_cells.py $(EQCHECK_NETLIST) --map $(EQCHECK_REGISTER_MAP) \
+	        --base $(EQCHECK_SPARE_BASE) --listing $(EQCHECK_SPARE_LISTING) \
+	        || { echo "eqcheck: FAIL, the register map does not fit the spares, nothing proved"; exit 1; }; \
+	fi
 	@mkdir -p $(EQCHECK_DIR)
 	@work=$$(readlink -f $(EQCHECK_DIR))/$(EQCHECK_NAME); \
 	rm -rf $$work; \
