@@ -46,17 +46,19 @@ proc draw {stem width} {
   save_image -width $width ${stem}_density.png
   gui::set_display_controls "Heat Maps/Placement Density" visible false
 
-  # Draw the unused spares, and in a second colour the spares of a base
-  # listing that a change has used
+  # Draw the unused spares in blue, and in red the spares of a base listing
+  # that a change has used. Both are dark on the fill cells' grey, and they
+  # differ clearly, where the viewer's first two highlights, green and
+  # yellow, did not.
   foreach inst [unused_spares] {
-    gui::highlight_inst [$inst getName] 0
+    gui::highlight_inst [$inst getName] 7
   }
   if {$::env(PICTURE_SPARES) ne ""} {
     set listing [open $::env(PICTURE_SPARES)]
     while {[gets $listing line] >= 0} {
       set inst [[ord::get_db_block] findInst [lindex $line 0]]
       if {$inst ne "NULL" && ![is_unused_spare $inst] && ![is_spare_tie $inst]} {
-        gui::highlight_inst [$inst getName] 1
+        gui::highlight_inst [$inst getName] 4
       }
     }
     close $listing
