@@ -17,7 +17,7 @@ def read_listing(path):
                 sys.exit(f"spare use: cannot read line {number} of {path}: {line.strip()}")
             name, master, group, label, x, y, clock, region = fields[:8]
             spares[name] = {"master": master.replace("_ASAP7_75t_L", ""), "group": group, "label": label,
-                            "region": region}
+                            "clock": clock, "region": region}
     return spares
 
 
@@ -61,9 +61,10 @@ def main():
                 + [len(used)])
     table("Spares used, by region and type", rows, ["region"] + used_masters + ["all"])
 
-    # spares left by region
+    # spares left by region, with the flops of each clock
+    clocks = sorted({spare["clock"] for spare in base.values() if spare["master"].startswith("SDF")})
     groups = defaultdict(set)
-    flops = Counter()
+    flops = defaultdict(Counter)
     cells = Counter()
     ties = Counter()
     for spare in left.values():
@@ -73,15 +74,17 @@ def main():
             continue
         cells[spare["region"]] += 1
         if spare["master"].startswith("SDF"):
-            flops[spare["region"]] += 1
+            flops[spare["region"]][spare["clock"]] += 1
     whole = defaultdict(int)
     for region, names in groups.items():
         for group in names:
             if all(name in left for name, spare in base.items() if spare["group"] == group):
                 whole[region] += 1
-    rows = [[region, len(groups[region]), whole[region], cells[region], flops[region], ties[region]]
+    rows = [[region, len(groups[region]), whole[region], cells[region]]
+            + [flops[region][clock] for clock in clocks] + [ties[region]]
             for region in sorted(groups, key=lambda name: (name != "central band", name))]
-    table("Spares left, by region", rows, ["region", "groups", "untouched groups", "cells", "flops", "tie cells"])
+    table("Spares left, by region", rows, ["region", "groups", "untouched groups", "cells"]
+          + [f"flops on {clock}" for clock in clocks] + ["tie cells"])
 
 
 if __name__ == "__main__":
