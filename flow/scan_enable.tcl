@@ -139,6 +139,7 @@ set last [expr {max(1, int(ceil(double($length) / $trunk_step)) - 1)}]
 foreach iterm $loads {
   $iterm disconnect
 }
+set trunk_cell [$db findMaster [regsub {x[0-9]+_} [$buffer getName] {x8_}]]
 set net $scan_enable
 set trunk {}
 for {set index $first} {$index <= $last} {incr index} {
@@ -150,11 +151,37 @@ for {set index $first} {$index <= $last} {incr index} {
     set x [expr {$start_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
     set y $end_y
   }
-  set net [add_enable_buffer $buffer scan_enable_trunk_$index [list [list $x $y]] $net]
+  set net [add_enable_buffer $trunk_cell scan_enable_trunk_$index [list [list $x $y]] $net]
   lappend trunk $net
 }
+
+# Feed the branch loads in runs sorted by y, each run from a buffer of its own at its centre. The branches of the
+# chains spread over most of the height, and one repeater driving them all left 340 ps of slew at the farthest.
+set group_span [expr {100 * [$block getDbUnitsPerMicron]}]
+set entries {}
 foreach iterm $loads {
-  $iterm connect $net
+  lappend entries [list $iterm {*}[center [$iterm getInst]]]
+}
+set entries [lsort -integer -index 2 $entries]
+set groups {}
+set group {}
+foreach entry $entries {
+  if {[llength $group] > 0 && [lindex $entry 2] - [lindex $group 0 2] > $group_span} {
+    lappend groups $group
+    set group {}
+  }
+  lappend group $entry
+}
+lappend groups $group
+set index 0
+foreach group $groups {
+  set points [lmap entry $group {lrange $entry 1 2}]
+  set feed [add_enable_buffer $trunk_cell scan_enable_feed_$index $points $net]
+  foreach entry $group {
+    [lindex $entry 0] connect $feed
+  }
+  lappend trunk $feed
+  incr index
 }
 
 # Keep repair from merging the trunk, as on the leaves
@@ -162,5 +189,5 @@ foreach net $trunk {
   $net setDoNotTouch 1
   [[$net getFirstOutput] getInst] setDoNotTouch 1
 }
-puts [format "Scan: scan_en trunk of %d repeaters over %.0f um to its %d branch loads" \
-  [expr {$last - $first + 1}] [expr {double($length) / [$block getDbUnitsPerMicron]}] [llength $loads]]
+puts [format "Scan: scan_en trunk of %d repeaters over %.0f um to %d feed buffers of its %d branch loads" \
+  [expr {$last - $first + 1}] [expr {double($length) / [$block getDbUnitsPerMicron]}] [llength $groups] [llength $loads]]
