@@ -67,7 +67,7 @@ eco-layout-run:
 	@head -n 2 $(ECO_LAYOUT_REPORTS)/eco_cells.txt
 
 # Map the edit onto the spares of the base after its clock tree, before anything is routed
-ECO_TRIAL_WORK ?= $(CURDIR)/build/eco/trial
+ECO_TRIAL_WORK ?= $(CURDIR)/$(BUILD)/eco/trial
 .PHONY: eco-trial
 
 eco-trial: cts
@@ -88,7 +88,7 @@ eco-layout-gate: eco-layout
 
 # equivalence of the ECO layout's netlist to the patched RTL, with the patched synthesis as hints and the
 # used spare flops mapped to the registers that they stand for, the map checked first against the base's spares
-ECO_CHECKS_DIR ?= $(CURDIR)/build/eco/checks
+ECO_CHECKS_DIR ?= $(CURDIR)/$(BUILD)/eco/checks
 
 eco-layout-equiv: export EQCHECK_SPARE_BASE = $(ECO_LAYOUT_BASE)/6_final.v
 eco-layout-equiv: export EQCHECK_SPARE_LISTING = $(ECO_LAYOUT_BASE)/spares.txt
