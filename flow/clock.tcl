@@ -33,5 +33,44 @@ foreach inst [$block getInsts] {
 close $listing
 puts "Clock: $count memory clock pins held off the tree"
 
+# Move each clock gate to the middle of the registers behind it. The placer
+# puts a gate by its enable logic, up to 75 um from its registers, and the tree
+# behind such a gate took three levels and set its whole tap's latency.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set net [driven_net $inst]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  lassign [center $inst] gate_x gate_y
+  if {abs($x - $gate_x) + abs($y - $gate_y) > 10 * $dbu} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    incr moved
+  }
+}
+detailed_placement
+puts "Clock: $moved clock gates moved to the middle of their registers"
+
 # Lay the core clock trunk and its branches
 source [file join [file dirname [info script]] clock_trunk.tcl]

@@ -3,25 +3,8 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] odb_procs.tcl]
 
-# Keep every tree cell in the trunk's flavour. Setup repair swapped the
-# gated trees' buffers to SLVT, which spoils the balance at the fast corner,
-# so the trees' cells are kept from repair from here on.
-regexp {_([A-Z]+)$} [[[$block findInst clock_hub] getMaster] getName] -> tree_flavour
-set swapped 0
-set kept 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set master_name [[$inst getMaster] getName]
-  if {[regsub {_[A-Z]+$} $master_name _$tree_flavour twin] && $twin ne $master_name} {
-    $inst swapMaster [[ord::get_db] findMaster $twin]
-    incr swapped
-  }
-  $inst setDoNotTouch 1
-  incr kept
-}
-puts "Clock: $kept tree buffers kept in $tree_flavour, $swapped swapped to it"
+# Even out the taps of the core clock trunk, and keep the trees' cells in its flavour
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Hold the spare flops now that the tree reaches them
 set listing [open $::env(RESULTS_DIR)/spares.txt]
@@ -29,9 +12,6 @@ while {[gets $listing line] >= 0} {
   [$block findInst [lindex $line 0]] setDoNotTouch 1
 }
 close $listing
-
-# Even out the taps of the core clock trunk
-source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Trace a clock net up to its port through buffers and inverters, giving none behind a clock gate
 proc ungated_root {net} {

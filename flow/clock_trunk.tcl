@@ -7,10 +7,9 @@ set core [$block getCoreArea]
 # Build every clock cell in LVT, the flavour of the clock gates, so that
 # the balance made at SS holds at the other corners too.
 set clock_flavour L
-set trunk_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_flavour]
+set trunk_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_$clock_flavour]
 set branch_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$clock_flavour]
 set tree_cells [lmap size {x2 x3 x4f x6f x8 x12f x16f} {format BUF%s_ASAP7_75t_%s $size $clock_flavour}]
-set trunk_step [expr {60 * $dbu}]
 
 source [file join [file dirname [info script]] odb_procs.tcl]
 
@@ -32,6 +31,48 @@ foreach column [lane_columns] {
   }
 }
 
+# Sort every sink into its lane column or the central band
+set clock_net [[$block findBTerm core_clk] getNet]
+set regions [dict create]
+set central_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [center [$iterm getInst]] x y
+  if {$y >= $south_top && $y <= $north_bottom} {
+    lappend central_sinks [list $iterm $x $y]
+    continue
+  }
+  set band [expr {$y < $south_top ? "south" : "north"}]
+  set region [dict get $last_lane $band]
+  dict for {lane bounds} $column_bounds {
+    lassign $bounds column_band west x0 x1
+    if {$column_band eq $band && $x < $x1} {
+      set region $lane
+      break
+    }
+  }
+  dict lappend regions $region [list $iterm $x $y]
+}
+
+# Split the central band into six taps of equal sink count, three from west
+# to east and each of them south and north, so that no central tree spans
+# more sinks than about two lane columns
+set central_parts 3
+set by_x [lsort -integer -index 1 $central_sinks]
+set count [llength $by_x]
+set index 0
+for {set part 0} {$part < $central_parts} {incr part} {
+  set first [expr {$count * $part / $central_parts}]
+  set last [expr {$count * ($part + 1) / $central_parts - 1}]
+  set slice [lsort -integer -index 2 [lrange $by_x $first $last]]
+  set half [expr {[llength $slice] / 2}]
+  dict set regions central$index [lrange $slice 0 [expr {$half - 1}]]
+  dict set regions central[expr {$index + 1}] [lrange $slice $half end]
+  incr index 2
+}
+
 # Place the hub in the central band, midway between the outer columns, so
 # that both headers reach their branches evenly
 set centers {}
@@ -42,93 +83,72 @@ dict for {lane bounds} $column_bounds {
 set hub_x [expr {([tcl::mathfunc::min {*}$centers] + [tcl::mathfunc::max {*}$centers]) / 2}]
 set hub_y [expr {($south_top + $north_bottom) / 2}]
 
-# Lay the trunk from the pin up its column and across to the hub
-set clock_net [[$block findBTerm core_clk] getNet]
+# Lay the trunk from the pin to the hub, with one buffer at the pin and one
+# beside the hub. A third buffer halfway made the routed trunk no faster at
+# SS (143 ps to its end against 140 ps), since each buffer costs about 30 ps.
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {[$core yMin] + [$trunk_cell getHeight]}]
-set sinks {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend sinks $iterm
-  }
-}
+set trunk_cells [list [add_buffer $trunk_cell clock_trunk_0 $pin_x $pin_y $clock_net]]
+lappend trunk_cells [add_buffer $trunk_cell clock_trunk_1 $hub_x $hub_y [driven_net [lindex $trunk_cells 0]]]
+set trunk_end [driven_net [lindex $trunk_cells end]]
+set trunk_nets [lmap inst $trunk_cells {driven_net $inst}]
 
-set rise [expr {$hub_y - $pin_y}]
-set run [expr {abs($hub_x - $pin_x)}]
-set length [expr {$rise + $run}]
-set segments [expr {int(ceil(double($length) / $trunk_step))}]
-set input $clock_net
-set trunk_cells {}
-set trunk_nets {}
-for {set index 0} {$index < $segments} {incr index} {
-  set along [expr {$length * $index / $segments}]
-  if {$along <= $rise} {
-    set x $pin_x
-    set y [expr {$pin_y + $along}]
-  } else {
-    set x [expr {$pin_x + ($hub_x > $pin_x ? 1 : -1) * ($along - $rise)}]
-    set y $hub_y
-  }
-  set inst [add_buffer $trunk_cell clock_trunk_$index $x $y $input]
-  set input [driven_net $inst]
-  lappend trunk_cells $inst
-  lappend trunk_nets $input
-}
-set hub [add_buffer $trunk_cell clock_hub $hub_x $hub_y $input]
+# Feed the hub and both headers from the trunk's end. The trunk's end is where
+# the taps part, so the wire behind it is shared by every register and the
+# balance made at SS holds at FF.
+set row [$trunk_cell getHeight]
+set hub [add_buffer $trunk_cell clock_hub $hub_x [expr {$hub_y + $row}] $trunk_end]
 set hub_net [driven_net $hub]
 lappend trunk_nets $hub_net
-
-# Feed the central tap and the two headers from the hub
-set row [$trunk_cell getHeight]
-set central [add_buffer $branch_cell clock_tap_central [expr {$hub_x + 4 * $row}] $hub_y $hub_net]
 set headers [dict create \
-  south [add_buffer $trunk_cell clock_header_south $hub_x [expr {$south_top + 2 * $row}] $hub_net] \
-  north [add_buffer $trunk_cell clock_header_north $hub_x [expr {$north_bottom - 2 * $row}] $hub_net]]
+  south [add_buffer $trunk_cell clock_header_south $hub_x [expr {$south_top + 2 * $row}] $trunk_end] \
+  north [add_buffer $trunk_cell clock_header_north $hub_x [expr {$north_bottom - 2 * $row}] $trunk_end]]
 foreach band {south north} {
   lappend trunk_nets [driven_net [dict get $headers $band]]
 }
 
-# Put a branch buffer at the foot of each lane column
-set taps [dict create central [driven_net $central]]
-dict for {lane bounds} $column_bounds {
-  lassign $bounds band west x0
-  set x [expr {($west + $x0) / 2}]
-  set y [expr {$band eq "south" ? $south_top - 2 * $row : $north_bottom + 2 * $row}]
-  set input [driven_net [dict get $headers $band]]
-  set branch [add_buffer $branch_cell clock_branch_lane$lane $x $y $input]
-  dict set taps $lane [driven_net $branch]
-}
-
-# Move every sink to the tap of its column or of the central band
-set counts [dict create]
-foreach iterm $sinks {
-  lassign [center [$iterm getInst]] x y
-  set tap central
-  if {$y < $south_top || $y > $north_bottom} {
-    set band [expr {$y < $south_top ? "south" : "north"}]
-    dict for {lane bounds} $column_bounds {
-      lassign $bounds column_band west x0 x1
-      if {$column_band eq $band && $x < $x1} {
-        set tap $lane
-        break
-      }
+# Put a tap at the mean of each central part's sinks, fed from the hub, and a
+# branch buffer at the foot of each lane column, fed from its band's header
+set taps [dict create]
+set tap_cells {}
+dict for {region sinks} $regions {
+  if {[string match central* $region]} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      incr sum_x $x
+      incr sum_y $y
     }
-    if {$tap eq "central"} {
-      set tap [dict get $last_lane $band]
-    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    set inst [add_buffer $branch_cell clock_tap_$region $x $y $hub_net]
+  } else {
+    lassign [dict get $column_bounds $region] band west x0
+    set x [expr {($west + $x0) / 2}]
+    set y [expr {$band eq "south" ? $south_top - 2 * $row : $north_bottom + 2 * $row}]
+    set inst [add_buffer $branch_cell clock_branch_lane$region $x $y [driven_net [dict get $headers $band]]]
   }
-  $iterm disconnect
-  $iterm connect [dict get $taps $tap]
-  dict incr counts $tap
-}
-dict for {tap count} $counts {
-  puts "Clock trunk: tap $tap has $count sinks"
+  lappend tap_cells $inst
+  dict set taps $region [driven_net $inst]
 }
 
-# Keep the trunk and branches as placed, with wide spaced wires
+# Move every sink to its tap
+dict for {region sinks} $regions {
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect [dict get $taps $region]
+  }
+  puts "Clock trunk: tap $region has [llength $sinks] sinks"
+}
+
+# Keep the trunk and branches as placed. The trunk's nets ask for wide spaced
+# wires, which the router draws at the least width where the vias below
+# cannot be as wide, as they cannot on this kit.
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach inst [concat $trunk_cells $hub $central [dict values $headers]] {
+foreach inst [concat $trunk_cells $hub [dict values $headers]] {
   $inst setDoNotTouch 1
 }
 foreach net $trunk_nets {
@@ -138,11 +158,9 @@ foreach net $trunk_nets {
 }
 foreach net [dict values $taps] {
   $net setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setDoNotTouch 1
-    }
-  }
+}
+foreach inst $tap_cells {
+  $inst setDoNotTouch 1
 }
 
 # Find the nets behind the clock gates
@@ -172,6 +190,6 @@ clock_tree_synthesis -buf_list $tree_cells -root_buf [$branch_cell getName] \
   -sink_clustering_buffer [$branch_cell getName] -sink_clustering_enable -repair_clock_nets -clk_nets $gated_nets
 set leaf_nets [lmap net [dict values $taps] {$net getName}]
 lappend leaf_nets fabric_clk
-puts "Clock trunk: $segments trunk buffers, [dict size $taps] taps, [llength $gated_nets] gated nets"
+puts "Clock trunk: [llength $trunk_cells] trunk buffers, [dict size $taps] taps, [llength $gated_nets] gated nets"
 set ::env(CTS_ARGS) [list -buf_list $tree_cells -root_buf [$branch_cell getName] \
   -sink_clustering_buffer [$branch_cell getName] -sink_clustering_enable -repair_clock_nets -clk_nets $leaf_nets]
