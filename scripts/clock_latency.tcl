@@ -121,6 +121,45 @@ foreach interface {
   summary $label $clock [dict keys $registers]
 }
 
+# Registers below each tap of the core trunk
+proc tap_registers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+      }
+      if {[is_register $inst]} {
+        lappend found [plain_name [$inst getName]]/CLK
+        continue
+      }
+      set next [driven_net $inst]
+      if {$next ne "NULL"} {
+        lappend nets $next
+      }
+    }
+  }
+  return $found
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(?:tap|branch)_([a-z]+\d*)$} [$inst getName] -> place]} {
+    dict set taps $place $inst
+  }
+}
+if {[dict size $taps] == 0} {
+  puts "Latency: no tap of the core trunk found"
+  exit 1
+}
+foreach place [lsort -dictionary [dict keys $taps]] {
+  summary "tap $place" core_clk [tap_registers [driven_net [dict get $taps $place]]]
+}
+
 # Every register and memory of each clock
 foreach clock {core_clk fabric_clk} {
   set registers {}
