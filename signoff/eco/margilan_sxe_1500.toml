@@ -13,4 +13,4 @@ sdc = ["constraints/margilan_sxe_shift.sdc"]
 
 # The workload gives the activity for power at the grade's core period.
 [power]
-workload = "test=workload +period_ns=0.666"
+workload = "test=workload,halted_series +period_ns=0.666"
