@@ -993,30 +993,43 @@ Clock plan
 ==========
 
 ``core_clk`` enters on the south edge under the south lane column nearest the
-middle of the block (lane 6's) and climbs that column on a trunk of five
-placed buffers, about 52 um apart, to a hub in the centre of the central band.
-The hub drives three buffers. One is the tap of the central band, and the
-other two are headers at the inner edges of the two lane bands. Each header
-drives one branch buffer at the foot of every lane column in its band, and
-each branch buffer is the tap of its column. The trunk and branch nets are
-routed with double width and spacing, and the flow keeps every cell of the
-trunk where it is placed.
+middle of the block (lane 6's). A buffer at the pin drives the trunk, about
+255 um of wire on M7 up that column, to a second buffer beside the hub in the
+centre of the central band. That buffer is the trunk's end, where the taps
+part. It drives the hub and two headers at the inner edges of the lane bands.
+The hub drives the six taps of the central band, and each header drives one
+branch buffer at the foot of every lane column in its band. Each branch buffer
+is the tap of its column. The trunk, hub and headers are BUFx24 cells, and the
+taps are BUFx12f. The flow keeps every cell of the trunk where it is placed.
+The trunk's nets ask for double width and spacing, but the router draws them
+at the least width, because the vias below such a wire cannot be as wide on
+ASAP7. The trunk is therefore a single-width M7 and M6 wire.
 
-Each clock pin joins the tap of the region it is placed in. Pins in the
-central band join the central tap. Pins in a lane band join the tap of the
-column that ends at the next memory to their east, which is the column of the
-lane whose memory that is. Since each lane's logic is held in its column
-(see Bands), a column's tap clocks its own lane's registers, and the central
-tap clocks the ingress, crossbar, queues and host logic.
+Each clock pin joins the tap of the region it is placed in. Pins in a lane
+band join the tap of the column that ends at the next memory to their east,
+which is the column of the lane whose memory that is. Since each lane's logic
+is held in its column (see Bands), a column's tap clocks its own lane's
+registers. The central band's pins are split into six taps of equal pin
+count, first into three parts from west to east and then each part into its
+south and north halves. Each central tap is placed at the mean position of its
+pins. Together they clock the ingress, crossbar, queues and host logic.
 
-The tree builder then builds a tree below each tap. The trees behind the clock
+Before the tree is built, each clock gate is moved to the mean position of the
+registers behind it. The placer puts a gate by its enable logic, up to 75 um
+from its registers, and the tree behind such a gate needed three levels. The
+tree builder then builds a tree below each tap. The trees behind the clock
 gates are built first, so that each tap's tree starts a gate early by the
-delay behind it, and gated and free registers of a tap arrive together. The
-taps differ in their number of pins and in their way from the hub, so their
-mean arrivals spread by about 80 ps. After the trees are built, each tap except
-the latest gets delay buffers ahead of its tap buffer, and the last of them is
-sized, until its mean arrival at its registers is within a few picoseconds of
-the latest tap's.
+delay behind it, and gated and free registers of a tap arrive together.
+
+The taps differ in their number of pins and in their way from the trunk's
+end, so their mean arrivals spread by up to 70 ps. The tree builder can also
+make one tree wait for another to spare hold buffers (one tap by 43 ps). The
+taps are therefore balanced in two steps. While the latest tap's mean arrival
+is more than 15 ps behind the next, its tree is built again. Then each tap
+except the latest gets delay buffers ahead of its tap buffer, and the last of
+them is sized, until its mean arrival at its registers is within a few
+picoseconds of the latest tap's. A delay that would leave a tap further from
+the latest is taken out again.
 
 Every clock cell is an LVT cell: the trunk, hub, headers, taps, delay
 buffers and the trees that the tree builder adds, which are given an LVT
@@ -1027,7 +1040,9 @@ came out in SLVT under an RVT trunk and RVT delay buffers, and the SLVT share
 of the block rose from 13.8% to 19.0%. Hold buffers are LVT as well, because
 the layout libraries leave out RVT: at the fast corner an LVT buffer gives a
 picosecond of hold for 1.78 ps of delay at SS, against 1.93 ps for an RVT one,
-and ports pay that delay at SS on their setup paths.
+and ports pay that delay at SS on their setup paths. The taps part only at the
+trunk's end, so the trunk's long wire is shared by every register, and wire,
+which does not speed up at FF as cells do, adds no skew between the taps.
 
 The SRAM clock pins are taken off the clock net before the tree is built and
 hung afterwards on a buffer of their own, fed from the same net as the nearest
@@ -1037,9 +1052,50 @@ without loading their leaf.
 ``fabric_clk`` also enters on the south edge and feeds a small tree of its own
 at the host logic. Both trees also carry the scan shift clocks.
 
-The insertion delay and skew at the port registers of each interface are
-measured on the routed layout at each corner by ``make clock-latency`` and
-recorded in ``runs/clock-trunk.rst``.
+Insertion delay
+---------------
+
+The insertion delay of ``core_clk`` is the sum of the stages from the pin to
+the registers. The table gives the arrival at each stage at SS, with the 5%
+late derate, on the routed layout of run ``tree-14``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Stage
+     - Cell
+     - Arrival at SS
+   * - Port and the trunk buffer at the pin
+     - BUFx24
+     - 33 ps
+   * - 255 um of trunk to the trunk's end
+     - BUFx24
+     - 143 ps
+   * - Header of a lane band, or the hub
+     - BUFx24
+     - 192 ps, 185 ps
+   * - Tap, before the balance
+     - BUFx12f
+     - 215 to 225 ps
+   * - Tree below the tap, six or seven stages
+     - tree cells, clock gate
+     - 420 ps (mean of all registers)
+
+The insertion delay is thus set by three parts. The trunk costs 110 ps for
+255 um of single-width M7 with one buffer at each end, and a third buffer
+halfway made it no faster. The two stages from the trunk's end to the taps
+cost about 75 ps. The trees below the taps cost 190 to 200 ps, six or seven
+stages of about 30 ps each, counting the root buffer that the tree builder
+puts behind each tap, the clock gate and one or two levels behind the gate.
+Every tree level saved lowers the insertion delay by about 30 ps.
+
+A port path is derated over the whole insertion delay on both sides, 5% early
+and 5% late, which is 42 ps at 420 ps. A path between two taps is derated over
+the branches after the trunk's end, about 280 ps on each side. The insertion
+delay and skew at the port registers of each interface and below each tap are
+measured on the routed layout at each corner by ``make clock-latency``, and the
+run record *Core clock tree at 1.5 GHz* lists them before and after this tree.
 
 
 Halted-series ECO provisions
