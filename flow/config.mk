@@ -61,5 +61,7 @@ export SETUP_SLACK_MARGIN ?= 10
 # Routing and final report
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
-export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Pad hold after global routing to 8 ps. Detailed routing took up to 5.3 ps of the 5 ps margin at the node
+# memories' address pins, whose clocks hang 40 ps behind their registers' leaves.
+export ROUTE_HOLD_MARGIN = 8
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

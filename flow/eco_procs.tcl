@@ -181,15 +181,33 @@ proc join_scan_chain {flops neighbour inverter_master} {
     set next_pin A
   }
 
-  # Walk back from there through any hold buffers to the pin on the
-  # neighbour's QN net that carries the chain on
+  # Walk back from there through buffers and inverters to the pin on the
+  # neighbour's QN net that carries the chain on. Timing repair can leave the
+  # chain behind a pair of inverters that also feed logic. Where a cell on the
+  # way drives anything else, the new flops feed the next pin itself instead,
+  # so that no logic moves.
   set load [$next findITerm $next_pin]
+  set first_load $load
+  set inversions 0
+  set shared 0
   while {[$load getNet] ne $chain_net} {
     set driver [driver_of [$load getNet]]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
       utl::error FLW 965 "ECO: [plain_name $next] does not follow [plain_name $neighbour] in chain $found"
     }
+    if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    if {[llength [[$load getNet] getITerms]] > 2} {
+      set shared 1
+    }
     set load [lindex [signal_inputs [$driver getInst]] 0]
+  }
+  if {$inversions % 2} {
+    utl::error FLW 967 "ECO: chain $found inverts between [plain_name $neighbour] and [plain_name $next]"
+  }
+  if {$shared} {
+    set load $first_load
   }
 
   # Rewire neighbour QN -> SI ... QN of each new flop, then on to the next
