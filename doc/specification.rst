@@ -1273,16 +1273,16 @@ None of the added flops has a load enable, apart from ``write_flags``, which
 gets its load condition as a mux on its D input, as ``write_ctrl`` has. Each
 added flop is a spare flop of the base, which sits on an ungated leaf of the
 core clock from the base's clock tree on (see Spare cells). The ECO takes for
-each flop the nearest unused spare flop whose leaf reaches the ``core_clk``
-port through buffers alone, as the leaf of the register beside which it
-belongs does, and stops if there is none. No clock net changes.
+each flop the nearest unused spare flop whose leaf reaches, through buffers
+alone, the clock port of the register beside which it belongs, which may sit
+behind a clock gate, and stops if there is none. No clock net changes.
 
 * ``halted`` and ``halted_clear`` of a lane take spare flops of the groups at
   that lane's ``node_valid`` flop, on a leaf of that lane column's tap. The
   leaf has no gate, so it is clocked in every cycle in which a leg can be
   dropped and in every cycle of a core reset (item E4 of the design review).
 * ``write_flags`` and ``halt_clear[7:0]`` take spare flops of the groups at
-  ``sxe_host_regs``, on ungated leaves of the central tap.
+  ``sxe_host_regs``, on ungated leaves of the central band's taps.
 
 The table gives the leaves as built in the ECO layout run ``eco-spares-4``
 (commit dbf66a2), as the ECO layout stage's log lists them.
