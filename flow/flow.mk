@@ -111,3 +111,73 @@ timing-classes:
 	  PATHS_SDC=$(abspath $(PATHS_SDC)) PATHS_SLACK_PS=$(PATHS_SLACK_PS) PATHS_JSON=$(abspath $(PATHS_JSON)) \
 	  RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/../scripts/timing_paths.tcl) RUN_LOG_NAME_STEM=paths run | grep '^Paths\|worst\|tns'
 	python3 scripts/timing_classes.py $(PATHS_JSON) --show 3
+
+# Hold buffer recovery on the routed layout, in a flow variant of its own,
+# one pass for each corner, the first of which makes the changes
+HOLD_WORK ?= $(CURDIR)/$(BUILD)/hold/flow
+HOLD_BASE ?= $(LAYOUT_RESULTS)
+HOLD_RESULTS = $(HOLD_WORK)/results/asap7/margilan_sxe/hold
+HOLD_REPORTS = $(HOLD_WORK)/reports/asap7/margilan_sxe/hold
+HOLD_LOGS = $(HOLD_WORK)/logs/asap7/margilan_sxe/hold
+HOLD_FINAL = $(HOLD_WORK)/results
+HOLD_FUNC_SDC ?= $(LAYOUT_SDC)
+HOLD_SHIFT_SDC ?= $(CURDIR)/constraints/margilan_sxe_shift.sdc
+HOLD_MARGIN_PS ?= 6
+HOLD_MODES ?= func free shift
+HOLD_CORNERS ?= ff tt ss
+
+HOLD_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+  WORK_HOME=$(HOLD_WORK) \
+  FLOW_VARIANT=hold \
+  SPARE_LISTING=$(HOLD_RESULTS)/spares.txt \
+  OPENROAD_EXE=$(LAYOUT_EXE) \
+  NUM_CORES=$(LAYOUT_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+  HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+  HOLD_FUNC_SDC=$(abspath $(HOLD_FUNC_SDC)) \
+  HOLD_SHIFT_SDC=$(abspath $(HOLD_SHIFT_SDC))
+
+.PHONY: hold-recovery hold-scenarios
+
+hold-recovery:
+	@test -f $(HOLD_BASE)/6_final.odb || { echo "hold-recovery: FAIL, no routed layout in $(HOLD_BASE)"; exit 1; }
+	rm -rf $(HOLD_RESULTS) $(HOLD_REPORTS) $(HOLD_LOGS) $(HOLD_FINAL)/final.*
+	mkdir -p $(HOLD_RESULTS)
+	cp $(HOLD_BASE)/spares.txt $(HOLD_RESULTS)/spares.txt
+	pass=0; for corner in $(HOLD_CORNERS); do \
+	  pass=$$((pass + 1)); \
+	  $(HOLD_MAKE) HOLD_BASE=$(abspath $(HOLD_BASE)) HOLD_MODES="$(HOLD_MODES)" HOLD_CORNER=$$corner \
+	    HOLD_PASS=$$pass HOLD_PASSES=$(words $(HOLD_CORNERS)) \
+	    RUN_SCRIPT=$(LAYOUT_SCRIPTS)/hold_recovery.tcl RUN_LOG_NAME_STEM=6_0_hold_$$corner run || exit 1; \
+	done
+	test -s $(HOLD_RESULTS)/6_1_fill.odb
+	cp $(HOLD_BASE)/6_final.sdc $(HOLD_RESULTS)/6_1_fill.sdc
+	@echo "hold-recovery: final report, parasitics and GDS"
+	$(HOLD_MAKE) do-6_report
+	cp $(HOLD_RESULTS)/6_1_fill.sdc $(HOLD_RESULTS)/6_final.sdc
+	$(HOLD_MAKE) do-gds
+	for view in def gds v sdc spef; do \
+	  cp $(HOLD_RESULTS)/6_final.$$view $(HOLD_FINAL)/final.$$view; \
+	done
+	$(MAKE) --no-print-directory hold-scenarios SCENARIO_RESULTS=$(HOLD_RESULTS) SCENARIO_OUT=$(HOLD_REPORTS)/hold_scenarios.txt
+	cat $(HOLD_REPORTS)/hold_recovery.txt
+
+# Time a routed layout in each mode at each corner, one session each
+SCENARIO_RESULTS ?= $(LAYOUT_RESULTS)
+SCENARIO_OUT ?= $(LAYOUT_REPORTS)/hold_scenarios.txt
+hold-scenarios:
+	rm -f $(SCENARIO_OUT)
+	for corner in $(HOLD_CORNERS); do \
+	  case $$corner in ss) library=WC;; tt) library=TC;; ff) library=BC;; *) exit 1;; esac; \
+	  for mode in $(HOLD_MODES); do \
+	    $(HOLD_MAKE) CORNER=$$library SCENARIO_ODB=$(SCENARIO_RESULTS)/6_final.odb \
+	      SCENARIO_SPEF=$(SCENARIO_RESULTS)/6_final.spef SCENARIO_MODE=$$mode SCENARIO_CORNER=$$corner \
+	      SCENARIO_MARGIN_PS=$(HOLD_MARGIN_PS) SCENARIO_FUNC_SDC=$(abspath $(HOLD_FUNC_SDC)) \
+	      SCENARIO_SHIFT_SDC=$(abspath $(HOLD_SHIFT_SDC)) SCENARIO_OUT=$(abspath $(SCENARIO_OUT)) \
+	      RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/../scripts/hold_scenarios.tcl) \
+	      RUN_LOG_NAME_STEM=scenario_$${mode}_$$corner run > /dev/null || exit 1; \
+	  done; \
+	done
+	cat $(SCENARIO_OUT)
