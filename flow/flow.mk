@@ -122,7 +122,7 @@ HOLD_LOGS = $(HOLD_WORK)/logs/asap7/margilan_sxe/hold
 HOLD_FINAL = $(HOLD_WORK)/results
 HOLD_FUNC_SDC ?= $(LAYOUT_SDC)
 HOLD_SHIFT_SDC ?= $(CURDIR)/constraints/margilan_sxe_shift.sdc
-HOLD_MARGIN_PS ?= 6
+HOLD_MARGIN_PS ?= 11
 HOLD_MODES ?= func free shift
 HOLD_CORNERS ?= ff tt ss
 
