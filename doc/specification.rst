@@ -1097,6 +1097,71 @@ delay and skew at the port registers of each interface and below each tap are
 measured on the routed layout at each corner by ``make clock-latency``, and the
 run record *Core clock tree at 1.5 GHz* lists them before and after this tree.
 
+Hold buffer recovery
+--------------------
+
+Hold repair adds its buffers after the clock tree and again after global
+routing, on estimated wires, so part of their delay is not needed once the
+layout is routed. Every hold buffer also lies on a setup path, and a port path
+pays for it at SS. After detailed routing, ``make hold-recovery``
+(``flow/hold_recovery.tcl``) removes a hold buffer, by moving its loads to its
+input net, or downsizes it (BUFx4 to BUFx3 or BUFx2, HB2xp67 to HB1xp67) only
+where every hold check through it keeps a margin of 11 ps in each of these
+scenarios:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Corners
+   * - ``func``
+     - the 1.5 GHz functional constraints, ``scan_en`` held at 0
+     - SS, TT and FF
+   * - ``func`` with ``scan_en`` free
+     - the same, with the case analysis on ``scan_en`` removed
+     - SS, TT and FF
+   * - ``shift``
+     - the shift constraints, ``scan_en`` held at 1
+     - SS, TT and FF
+
+Every scenario is timed on the routed layout's extracted parasitics. SS and FF
+use the slow and fast Liberty of the layout (the flow's ``CORNERS``), and TT
+uses the platform's typical Liberty (``TC_NLDM_LIB_FILES``). The memories have
+a typical view only, which every corner uses with the constraints' 10%
+derate, so hold at the memory pins is an estimate. Hold does not depend on the
+core period, so the 1.4 GHz constraints give the same hold checks. The
+recovery runs before any Vt swap, because a swap changes the delays that it
+has judged.
+
+The margin is the flow's hold repair margin (``HOLD_SLACK_MARGIN``, 5 ps) plus
+6 ps for the difference between the flow's hold figures and sign-off's.
+Sign-off extracts the layout again and reads the clock tree's wires
+differently, so two registers on different taps can see a few picoseconds more
+skew there. On the 1.5 GHz base recovered with a 6 ps margin it read hold up to
+5.4 ps below the flow, on a scan path from a crossbar FIFO into lane 7 (+6.7 ps
+in the flow, +1.3 ps at sign-off), and the 6 ps rounds that up. The larger pad
+after global routing (``ROUTE_HOLD_MARGIN``) allows for detailed routing, which
+is done by the time the recovery runs. A buffer is kept when its driver's hold
+slack would fall below the margin, or below where it stood, and when the
+driver's setup slack would fall below the flow's setup margin
+(``SETUP_SLACK_MARGIN``, 10 ps). A downsized buffer must also keep the setup
+slack through it. Buffers at a port, and buffers that feed a cell the flow
+holds fixed, are kept.
+
+The port budgets count from the register nearest the mean clock arrival at each
+corner, so the recovery times one corner at a time, FF first. The FF pass
+judges each buffer in turn with the timer's estimate, those on the worst setup
+paths first, and then routes the touched nets again and extracts the layout.
+Every endpoint that falls below the margin, or further below it than before,
+gets back the removed buffers on its worst path, and the route and check are
+repeated until no buffer is put back. The TT and SS passes repeat the check on
+the extracted layout and only put buffers back. An endpoint under the margin
+whose path holds no changed buffer or net has only been moved by the wires
+beside it, so it is listed, and the stage stops on a router violation, an
+unrouted net or a hold miss. The counts and the slack of every scenario before
+and after are in the run record *Hold buffer recovery*.
+
 
 Halted-series ECO provisions
 ============================
