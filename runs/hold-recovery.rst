@@ -45,11 +45,12 @@ both modes at every corner. For ``hold-5``::
     figures: period_ns=0.666 setup_slack_ns=0.026794 hold_slack_ns=0.005827
 
 Its worst hold path is the scan path into ``g_lane[7].u_lane.stat_rdata[15]``
-that limited ``hold-4`` (below). The base's sign-off figures come from the 1.5 GHz sign-off run
-(``margilan_sxe_1500``) started at 18:06 on the same layout. Slew misses are 0
-in ``func`` and ``shift`` in every run, and 2 at TT and 1 at FF with
-``scan_en`` free. ``hold-5`` took 18 minutes, 15.4 of them in the FF pass,
-against 10.5 and 8.4 for ``hold-4``, since more buffers were tried smaller.
+that limited ``hold-4`` (below). The base's sign-off figures come from the 1.5
+GHz sign-off run (``margilan_sxe_1500``) started at 18:06 on the same layout.
+Slew misses are 0 in ``func`` and ``shift`` in every run, and 2 at TT and 1 at
+FF with ``scan_en`` free. ``hold-5`` took 18 minutes, 15.4 of them in the FF
+pass, against 10.5 and 8.4 for ``hold-4``, since more buffers were tried
+smaller.
 
 Downsizing took 1,114 BUFx4 to BUFx2 and 9 HB2xp67 to HB1xp67 in ``hold-5``. No
 buffer ended as BUFx3, since wherever BUFx3 met the rule BUFx2 met it too. The
