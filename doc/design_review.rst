@@ -530,3 +530,80 @@ cells under Floorplan and Halted-series ECO revision.
        the clock tree on, with D, scan input and scan enable tied.
      - The flow gate and sign-off of the base with spares, and the ECO
        revision's ``clock_tree`` item
+
+The 1.5 GHz speed grade
+-----------------------
+
+After release 1.1 the plan for a 1.5 GHz speed grade was reviewed against the
+requirements, the released scripts and the sign-off command's rules in the
+same way, before the work started. The plan and the grade's limits were
+corrected as below. The fixes are in the specification's section Speed grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 32 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - ``make signoff`` running all four configurations under the release
+       bars fails as a whole while the 1.5 GHz grade is open, so the 1.4 GHz
+       grade could no longer be released. Four whole runs also take about
+       250 minutes.
+     - serious
+     - ``make signoff`` runs the configurations of the grades that a release
+       names (``SIGNOFF_GRADES``, the stems of their limits). The 1.5 GHz
+       grade joins once it passes, and runs apart until then.
+     - The release run of each release, with the grades that it names
+   * - G2
+     - The lock binds a configuration's include only where its name or file
+       stem equals a locked limits file's. An ECO configuration named
+       ``margilan_sxe_1500-eco`` in ``margilan_sxe_1500_eco.toml`` would pass
+       the lock while including the 1.4 GHz limits, and the released ECO
+       configuration had the same gap, while its comment said that the
+       variant's name bound the lock.
+     - serious
+     - Every configuration stands in a file whose stem names its grade's
+       limits: ``signoff/margilan_sxe.toml`` and
+       ``signoff/margilan_sxe_1500.toml`` for the base,
+       ``signoff/eco/margilan_sxe.toml`` and
+       ``signoff/eco/margilan_sxe_1500.toml`` for the ECO revision. The
+       comment now says that the file's stem binds it.
+     - The lock group of each run shows the ``limits`` item. An ECO
+       configuration of the 1.5 GHz grade that included the 1.4 GHz limits
+       failed it: ``1 locked limits files of this name are not included``
+   * - G3
+     - CI's flow gate timed the routed layout at 714 ps only, so a negative
+       slack at 666 ps that the open list doesn't name would land unseen.
+     - serious
+     - The gate times the routed base and ECO layouts with the constraints of
+       each grade and reads the project's one open list, ``tb/pending``. A
+       miss passes only while its row (``flow_setup_slack_1500`` and the like)
+       stands there, and a row under which nothing fails fails the gate.
+     - CI's flow gate on the routed base and ECO layouts at 714 and 666 ps
+   * - G4
+     - The draft scaled the core-clocked port budgets with the period (299,
+       332 and 266 ps). They are the neighbours' own delays, which don't
+       shrink when the die is clocked faster, so the block could close with up
+       to 23 ps less than the neighbours take.
+     - serious
+     - The grade keeps 320, 355 and 285 ps. Every core path, the port paths
+       included, loses 48 ps at 666 ps.
+     - The port budgets of the 1.5 GHz configurations, read by the ``sdc``
+       check
+   * - G5
+     - A hold-buffer recovery judged in ``func`` at FF alone would strip
+       buffers that the ``shift`` mode's hold paths need, since the flow
+       repairs hold again with scan enable free. FF hold is +6.6 ps and the
+       memory inputs need about 50 ps.
+     - serious
+     - A hold buffer is removed or downsized only where every hold check
+       through it, in both modes and with scan enable free, at every corner
+       with routed parasitics, keeps a stated margin (11 ps), before any Vt
+       swap (specification, Hold buffer recovery under Clock plan).
+     - Sign-off hold in both modes at SS, TT and FF on the recovered layout
+       ``hold-5`` (+5.8 ps at FF). A recovery judged in ``func`` at SS alone
+       left hold at -30.7 ps at FF in every mode (``runs/hold-recovery.rst``)

@@ -20,6 +20,9 @@ puts "Paths: [file tail $::env(PATHS_DEF)] with [file tail $::env(PATHS_SDC)]"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+# Report slew and capacitance misses against Liberty and the constraints
+report_check_types -max_slew -max_capacitance -violators
+
 # Write the worst setup path of every endpoint below the threshold, in the constraints' unit (ps)
 set threshold $::env(PATHS_SLACK_PS)
 report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $threshold \
