@@ -109,7 +109,8 @@ PATHS_JSON ?= $(LAYOUT_REPORTS)/setup_paths.json
 timing-classes:
 	$(LAYOUT_MAKE) CORNER=WC PATHS_DEF=$(LAYOUT_RESULTS)/6_final.def PATHS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
 	  PATHS_SDC=$(abspath $(PATHS_SDC)) PATHS_SLACK_PS=$(PATHS_SLACK_PS) PATHS_JSON=$(abspath $(PATHS_JSON)) \
-	  RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/../scripts/timing_paths.tcl) RUN_LOG_NAME_STEM=paths run | grep '^Paths\|worst\|tns'
+	  RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/../scripts/timing_paths.tcl) RUN_LOG_NAME_STEM=paths run \
+	  | grep '^Paths\|worst\|tns\|VIOLATED\|^max'
 	python3 scripts/timing_classes.py $(PATHS_JSON) --show 3
 
 # Hold buffer recovery on the routed layout, in a flow variant of its own,
