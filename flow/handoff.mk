@@ -33,7 +33,11 @@ HANDOFF_RUN = $(LAYOUT_MAKE) NUM_CORES=$(HANDOFF_THREADS) WORK_HOME=$(HANDOFF_DI
   HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR)
 
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_SOURCE).,odb def gds v spef sdc)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_BLOCK),.gds .lef .v .spef .sdc _spares.txt $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+HANDOFF_GRADES ?= 1400 1500
+HANDOFF_GRADE_SDC_1400 = $(CURDIR)/constraints/margilan_sxe_func.sdc
+HANDOFF_GRADE_SDC_1500 = $(CURDIR)/constraints/margilan_sxe_func_1500.sdc
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_BLOCK),.gds .lef .v .spef .sdc _spares.txt $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+  $(foreach grade,$(HANDOFF_GRADES),_func_$(grade).sdc) _shift.sdc)
 
 .PHONY: handoff handoff-base handoff-eco handoff-views handoff-pin-order
 
@@ -98,6 +102,19 @@ $(HANDOFF_BLOCK)_spares.txt: $(dir $(HANDOFF_SOURCE))spares.txt
 $(HANDOFF_BLOCK).lef $(HANDOFF_BLOCK).v &: $(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).v $(HANDOFF_RTL) $(LAYOUT_SCRIPTS)/handoff_views.tcl
 	$(HANDOFF_RUN) HANDOFF_VIEW=abstract RUN_LOG_NAME_STEM=handoff_abstract HANDOFF_RTL=$(HANDOFF_RTL) run
 	test -s $(HANDOFF_BLOCK).lef -a -s $(HANDOFF_BLOCK).v
+
+# Write the functional constraints of each grade and the shift constraints, timed at SS on the routed block
+$(HANDOFF_BLOCK)_func_%.sdc: $(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).spef $(CURDIR)/constraints/margilan_sxe_func.sdc \
+  $(CURDIR)/constraints/margilan_sxe_func_1500.sdc $(LAYOUT_SCRIPTS)/handoff_views.tcl
+	$(HANDOFF_RUN) HANDOFF_VIEW=SS RUN_LOG_NAME_STEM=handoff_func_$* HANDOFF_SDC=$(HANDOFF_GRADE_SDC_$*) \
+	  HANDOFF_GRADE_OUT=$@ 'HANDOFF_LIBS=$(HANDOFF_LIBS_SS)' run
+	test -s $@
+
+$(HANDOFF_BLOCK)_shift.sdc: $(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).spef $(CURDIR)/constraints/margilan_sxe_shift.sdc \
+  $(LAYOUT_SCRIPTS)/handoff_views.tcl
+	$(HANDOFF_RUN) HANDOFF_VIEW=SS RUN_LOG_NAME_STEM=handoff_shift HANDOFF_SDC=$(CURDIR)/constraints/margilan_sxe_shift.sdc \
+	  HANDOFF_GRADE_OUT=$@ 'HANDOFF_LIBS=$(HANDOFF_LIBS_SS)' run
+	test -s $@
 
 # Write each corner's timing view in a session of its own, because with several corners loaded every view takes
 # the slow corner's clock-to-output

@@ -240,6 +240,13 @@ puts "handoff: [dict size $masters] cell types in the layout, and each one with 
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
+# Write one grade's constraints as the routed block reads them, with the clock arrivals of its tree
+if {[info exists ::env(HANDOFF_GRADE_OUT)]} {
+    puts "handoff: writing the constraints of [file tail $::env(HANDOFF_SDC)]"
+    write_sdc -digits 4 $::env(HANDOFF_GRADE_OUT)
+    exit 0
+}
+
 # Write the timing view
 puts "handoff: writing the $view timing view"
 write_timing_model -library_name ${block}_$view -cell_name $block $out/${block}_$view.lib
