@@ -770,7 +770,9 @@ balanced at 567 ps, against 475 ps with the logic alone (``runs/spares.rst``).
 The base layout ``spares-4`` (commit dbf66a2) has 115 groups (32 and 83),
 3,450 cells and 394 um2, which is 0.51% of the core's area and 2.4% of its
 cell area, and every place of its logic is within 24.2 um of a group. The
-outline stays as frozen.
+base of the 1.5 GHz grade, ``grade-6`` (commit 7f5f548), has 112 groups (32
+and 80), 3,360 cells, and every place of its logic within 24.0 um of a group.
+The outline stays as frozen.
 
 The trial (``make eco-trial``) maps the halted-series edit onto the spares of
 the base after its clock tree, before anything is routed, and buffers the
@@ -808,7 +810,9 @@ for a fabric spare flop an ungated leaf of the fabric tree beside the AHB
 slave. In ``spares-5`` the flops of one fabric group hang on
 ``clknet_leaf_4_fabric_clk``, which also clocks the AHB slave's ``state``
 register, and those of the other on ``clknet_leaf_3_fabric_clk``, which
-clocks the fabric reset synchronizer. The tree builder names the leaves, so
+clocks the fabric reset synchronizer. In ``grade-6`` they hang on
+``clknet_leaf_4_fabric_clk`` and ``clknet_leaf_5_fabric_clk``, and the 220
+core spare flops on 103 leaves. The tree builder names the leaves, so
 another layout can give them other names, and the flow's spare count names
 the fabric leaves after the tree is built. A spare flop never joins a clock
 gate's leaf, and using it later changes no clock net. A spare flop with its
