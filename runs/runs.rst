@@ -410,6 +410,42 @@ run. Area is the standard-cell area without fill.
      - 1 edge, incremental
      - 0
      - 16,793, 16,793
+   * - grade-base
+     - 523f8e6
+     - release 1.1 layout timed at 666 ps
+     - -14.4 (flow)
+     - -169.8
+     - not timed
+     - as release-1.1
+     - 0
+     - 16,793
+   * - grade-2
+     - 3fc8163
+     - GDS, synthesis and layout at 666 ps
+     - +16.1 (flow)
+     - 0
+     - +4.1
+     - not recorded
+     - 0
+     - not recorded
+   * - grade-6
+     - 7f5f548
+     - both GDS at 666 ps
+     - +17.2 (flow)
+     - 0
+     - +3.8, +2.1
+     - 2 edges, 0 short
+     - 0
+     - 16,963, 16,963
+   * - record-3
+     - 7f5f548
+     - sign-off of both revisions at both grades, SIGNOFF PASS
+     - +13.5, +14.3 at 666 ps
+     - 0
+     - +4.2, +1.7
+     - as grade-6
+     - 0
+     - 16,963, 16,963
 
 The records give the cause and fix of each step.
 
@@ -459,4 +495,15 @@ eco-spares-1,   ``runs/spares.rst``: the ECO in metal only, no cell added,
 record-1, -2    ``runs/spares.rst``: the sign-off runs that renew the record
 release-1.1     ``runs/release-1.1.rst``: the release run of both revisions with
                 spares, SIGNOFF PASS under the release bars, and hand-off
+spares-5,       the specification's Spare cells: four fabric spare flops, the
+eco-spares-5    spare listing in the connection rule, the map check
+grade-base to   ``runs/speed-grade-1500.rst``: the release 1.1 layout at 666 ps
+6               by class, synthesis and layout at 666 ps, the scan enable feed,
+                the hold pad after global routing
+tree-0 to 14    ``runs/clock-tree-1500.rst``: the shorter core tree, from 516 to
+                420 ps at SS
+hold-1 to 5     ``runs/hold-recovery.rst``: hold buffers removed or downsized
+                after routing, the margin and the refused removals
+record-3        ``runs/speed-grade-1500.rst``: the four whole sign-off runs of
+                ``grade-6``, SIGNOFF PASS, and the renewed record
 ==============  ================================================================

@@ -193,10 +193,12 @@ stage's register map in 13 s, and the revision's own checks and flow gate
 passed. ``eco-spares-1``, on ``spares-1``, had also used 141 spares and
 changed no cell.
 
-``runs/spares.png`` (``make layout-picture`` on the ECO layout with the
-base's spare listing) shows the unused spares of ``eco-spares-4`` in green
-and the used ones in yellow, most of them at the host registers on the
-central band's west side. The tables are printed by ``scripts/spare_use.py``
+``make layout-picture`` on the ECO layout with the base's spare listing
+drew the unused spares of ``eco-spares-4`` in green and the used ones in
+yellow, most of them at the host registers on the central band's west side.
+Those colours were too close, and the picture now draws unused spares in
+blue and used ones in red. ``runs/spares.png`` shows the ECO layout of
+``grade-6`` (``runs/speed-grade-1500.rst``) so. The tables are printed by ``scripts/spare_use.py``
 from the spare listings of ``spares-4`` and ``eco-spares-4``.
 
 =============  ======  ======  ======  ======  ======  =====  =====  ======  ======  =====  ======  ===
