@@ -85,8 +85,10 @@ from M1 to M9 over the whole outline, so no chip wire can cross the block.
 Clocks and resets
 =================
 
-``core_clk`` runs at 1.4 GHz and ``fabric_clk`` at up to 400 MHz, with no
-phase relation between them. Both enter at the south edge, ``core_clk`` under
+``core_clk`` runs at 1.4 GHz, or at 1.5 GHz in a part of the faster speed
+grade, and ``fabric_clk`` at up to 400 MHz, with no phase relation between
+them. Both grades keep the same port budgets and the same cycles at every
+port (specification, Speed grades). Both enter at the south edge, ``core_clk`` under
 the south column of lane 6. In scan shift the tester drives both at 100 MHz
 with ``scan_en`` high.
 
@@ -206,7 +208,11 @@ File                              Contents
 ``_TT.lib``, ``_FF.lib``          corner
 ``margilan_sxe.v``                Routed netlist, ports in RTL order
 ``margilan_sxe.spef``             Parasitics of the routed block
-``margilan_sxe.sdc``              Constraints the routed block was closed with
+``margilan_sxe.sdc``              Constraints the routed block was closed with,
+                                  those of the 1.5 GHz grade
+``margilan_sxe_func_1400.sdc``,   Functional constraints of each speed grade
+``_func_1500.sdc``                and the shift constraints, as the routed
+``margilan_sxe_shift.sdc``        block reads them
 ``margilan_sxe_pin_order.rst``    Pin order of this revision's abstract
 ``margilan_sxe_spares.txt``       The spare cells that the revision leaves
                                   unused, one line each: instance, cell,
@@ -229,7 +235,10 @@ count the clock port's driver into its arcs. Set your own drivers at the top.
 Only the functional mode is modelled, with ``scan_en`` held at 0. The views
 use the one extraction in the SPEF at every corner. The SDC names internal
 clock pins as references for the port delays, so it serves flat timing with
-the netlist and the SPEF, not the timing views.
+the netlist and the SPEF, not the timing views. The same holds for the
+constraints of each grade, which differ only in the core period and the
+bounds that follow it. The timing views model arcs, which don't depend on
+the period, so one set serves both grades.
 
 The fakeregfile macro has no layout in the PDK, so the GDS holds the queue
 memories as empty cells that the chip's GDS merge must fill.

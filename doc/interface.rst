@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.4 GHz
+     - Core clock, 1.4 GHz or 1.5 GHz by speed grade
    * - ``fabric_clk``
      - in
      - 1

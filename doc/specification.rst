@@ -13,7 +13,8 @@ tables and reads status. The chip carries four identical slices of the block,
 one per feed partition.
 
 The block is built in ASAP7 as one flat level named ``margilan_sxe``, with
-about 82,000 standard cells and 24 SRAM macros, and runs its core at 1.4 GHz.
+about 82,000 standard cells and 24 SRAM macros, and runs its core at 1.4 GHz
+or, in the faster speed grade, at 1.5 GHz.
 The lane's critical loop is local to its node memory, so nothing is gained by
 hardening the lane as a separate level. What you see at the ports, the data
 formats and the register map are given in the margilan-sxe Interface
