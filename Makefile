@@ -170,16 +170,22 @@ eco-signoff-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco-function -j 6
 
 # Sign off the grades that the release names, each by the stem of its limits. The 1.5 GHz grade
-# (margilan_sxe_1500) joins once it passes, so an open grade never holds back a passing one. The whole runs
-# go one after the other, since each takes most of the machine's memory.
-SIGNOFF_GRADES ?= margilan_sxe
+# (margilan_sxe_1500) joined once both its configurations passed in record-3, and a grade that is still open is
+# left out here, so that it never holds back a passing one. SIGNOFF_JOBS whole runs go side by side. Two at four
+# jobs each peaked near 40 GB in record-3, so more than two don't fit the machine.
+SIGNOFF_GRADES ?= margilan_sxe margilan_sxe_1500
+SIGNOFF_JOBS ?= 1
+SIGNOFF_CONFIGS = $(foreach grade,$(SIGNOFF_GRADES),signoff/$(grade).toml signoff/eco/$(grade).toml)
 
 signoff: layout eco-layout eco-synth
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	for grade in $(SIGNOFF_GRADES); do \
-	  signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade || status=1; \
-	  signoff run signoff/eco/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$${grade}_eco || status=1; \
-	done; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I CONFIG sh -c \
+	  'out=$$(echo CONFIG | sed "s|signoff/eco/\(.*\)\.toml|\1_eco|; s|signoff/\(.*\)\.toml|\1|"); \
+	   echo "signoff: CONFIG into $(SIGNOFF_OUT)/$$out"; \
+	   signoff run CONFIG $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$out > $(SIGNOFF_OUT)/$$out.log 2>&1; \
+	   result=$$?; grep "^SIGNOFF" $(SIGNOFF_OUT)/$$out.log || echo "signoff: CONFIG gave no verdict"; exit $$result' \
+	  || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(call run_equivalence,$(FINAL_NETLIST)) || status=1; \
 	$(MAKE) --no-print-directory eco-layout-equiv || status=1; \
