@@ -38,9 +38,10 @@ Node word bit 0                Stored and ignored        Set: the leg is dropped
 ``EVENTS[lane]``               Counts every leg          Leaves out dropped legs
 Latency to the first event     11 cycles                 11 + k cycles when the
                                                          first k legs are dropped
-Sign-off                       Passed in the release     Passed in the release
-                               run ``release-1.1``       run ``release-1.1``
-Spare cells                    3,450, listed in the      3,309 left unused, listed
+Sign-off                       Passed at both grades     Passed at both grades
+                               in the release run        in the release run
+                               ``release-1.2``           ``release-1.2``
+Spare cells                    3,360, listed in the      3,212 left unused, listed
                                hand-off                  in the hand-off
 Hand-off views                 Built, see Hand-off       Built, see Hand-off
                                views                     views
@@ -96,17 +97,17 @@ The block's own clock trees delay each clock from its pin to the registers.
 Balance the chip's clock tree to the mean arrival at the port registers, which
 the hand-off timing views include. The table gives the mean arrivals at the
 port registers of each interface from ``make clock-latency`` on the base
-layout of the run ``record-2`` (commit dbf66a2), and on the ECO layout built
-on it. Release 1.1 (run ``release-1.1``) holds the same layouts.
+layout of release 1.2, in its release run ``release-1.2`` (commit eb2a674).
+The ECO layout's means lie within 0.2 ps of these.
 
 =====================  ==============  ==========  ==========  ==========
 Port registers         Clock           SS          TT          FF
 =====================  ==============  ==========  ==========  ==========
-Ingress (253)          ``core_clk``    503.1 ps    375.4 ps    303.2 ps
-Credits (8)            ``core_clk``    504.5 ps    375.7 ps    303.0 ps
-``dst_link_up`` (1)    ``core_clk``    509.1 ps    379.8 ps    307.1 ps
-Destinations (520)     ``core_clk``    511.0 ps    381.7 ps    308.9 ps
-Host (88)              ``fabric_clk``  192.2 ps    142.6 ps    114.9 ps
+Ingress (253)          ``core_clk``    427.2 ps    330.2 ps    274.3 ps
+Credits (8)            ``core_clk``    424.8 ps    328.7 ps    273.1 ps
+``dst_link_up`` (1)    ``core_clk``    420.5 ps    325.9 ps    271.3 ps
+Destinations (520)     ``core_clk``    429.9 ps    332.5 ps    276.3 ps
+Host (88)              ``fabric_clk``  212.3 ps    158.3 ps    127.1 ps
 =====================  ==============  ==========  ==========  ==========
 
 The ECO revision's arrivals are within 0.2 ps of these at every interface and
@@ -182,7 +183,9 @@ Feed points                       95 on VDD and 114 on VSS
 
 The static drop was planned within 3% per rail with 3 mW per node memory,
 1 mW per head table and 1.5 mW per queue, and the release run
-``release-1.1`` measured 2.66% on VDD and 2.55% on VSS. Because the drops of the chip's grid
+``release-1.2`` measured 2.68% on VDD and 2.56% on VSS at 1.4 GHz, and 2.86%
+and 2.74% at 1.5 GHz, where the memories' stated power scales with the access
+rate. Because the drops of the chip's grid
 and the block's grid add, the chip must hold its own share of the drop budget
 at these points. The ECO revision adds no cell and leaves the grid as it
 is.
@@ -256,15 +259,16 @@ Before it passes a revision, ``make handoff`` checks that:
 * the same comparison rejects a copy of the abstract in which ``dst_data[0]``
   is moved by 1 um.
 
-``make handoff`` in the release run ``release-1.1`` (commit 55afa05) passed
-on both revisions, with these clock-to-output delays of ``dst_valid[0]``.
+``make handoff`` in the clone of the release run ``release-1.2`` (commit
+eb2a674) passed on both revisions, with these clock-to-output delays of
+``dst_valid[0]``.
 
 =========  ================  ================
 Corner     Base revision     ECO revision
 =========  ================  ================
-SS         591.2 ps          591.3 ps
-TT         433.8 ps          433.9 ps
-FF         346.2 ps          346.2 ps
+SS         535.5 ps          535.6 ps
+TT         403.7 ps          403.7 ps
+FF         327.7 ps          327.8 ps
 =========  ================  ================
 
 The pin script places every pin at a position that follows from the
@@ -283,14 +287,16 @@ Estimates
 
 The memories have a typical timing view only, which the flow and sign-off use
 at SS and FF as well, and a stated power instead of a characterized one.
-Every figure that rests on them is an estimate. In the run ``record-2``,
-whose layouts release 1.1 keeps, these are:
+Every figure that rests on them is an estimate. In the release run
+``release-1.2`` these are:
 
 * setup and hold slack on paths into and out of the memories,
-* the memories' clock arrival, 522.0 ps on average at SS against 509.0 ps for
+* the memories' clock arrival, 447.7 ps on average at SS against 429.7 ps for
   the core registers (``make clock-latency``),
-* the static drop, 2.66% on VDD and 2.55% on VSS,
-* the power of the TT workload, 197.8 mW with 167.7 mW of it in the macros.
+* the static drop, 2.68% on VDD and 2.56% on VSS at 1.4 GHz, and 2.86% and
+  2.74% at 1.5 GHz,
+* the power of the TT workload, 199.5 mW with 167.7 mW of it in the macros at
+  1.4 GHz, and 213.1 mW with 179.7 mW in the macros at 1.5 GHz.
 
 The hand-off timing views do not rest on the memories' views. The session that
 writes each of them counts the port paths into or out of a memory, and
