@@ -446,64 +446,87 @@ run. Area is the standard-cell area without fill.
      - as grade-6
      - 0
      - 16,963, 16,963
+   * - release-1.1-1500
+     - 523f8e6
+     - sign-off timing, clocks, power and drop of release 1.1 at 666 ps
+     - -18.4, -17.8 at 666 ps
+     - -160.7, -151.3
+     - +6.6, +6.6
+     - as release-1.1
+     - not run
+     - 16,793, 16,793
+   * - release-1.2
+     - eb2a674
+     - both GDS at both grades, release sign-off PASS, hand-off
+     - +61.5, +62.3; +13.5, +14.3 at 666 ps
+     - 0
+     - +4.2, +1.7
+     - as grade-6
+     - 0
+     - 16,963, 16,963
 
 The records give the cause and fix of each step.
 
-==============  ================================================================
-Run             Record
-==============  ================================================================
-synth-1         ``runs/synthesis.rst``: cell count, LANES kept at 8
-place-1, -2     ``runs/place-floorplan.rst``: outline, scan, setup repair
-                before legalization
-route-1, -2     ``runs/place-route.rst``: clock tree, scan reorder by clock
-                leaf, hold buffers halved
-route-3         ``runs/signoff-1.rst``: scan_out gating, the reorder fault that
-                equivalence found, and the first whole sign-off run
-route-4         ``runs/signoff-1.rst``: M7 over the macros and the centred
-                bumps, judged by the drop checks alone
-signoff-2       ``runs/signoff-2.rst``: the release run from a fresh clone,
-                SIGNOFF PASS and the own checks
-trunk-1 to 7    ``runs/clock-trunk.rst``: the hand-built core clock trunk,
-                gated trees first, tap balance and sizing
-route-5         ``runs/global-route.rst``: less of M6 reserved, global routing
-                with no overflow
-signoff-3       ``runs/signoff-3.rst``: the release run with the clock trunk,
-                SIGNOFF PASS and the own checks
-cols-1 to 8     ``runs/lane-columns.rst``: lanes fenced in their columns, every
-                clock cell LVT, the ingress setup path, pins placed from the
-                floorplan
-eco-1 to 6      ``runs/eco-stage.rst``: the halted-series ECO on the routed
-                base, kept off the base's timing paths, and its free sites
-signoff-5       ``runs/signoff-5.rst``: the release run of both revisions, base
-                SIGNOFF PASS, ECO failed on slew and port buffers
-eco-7           ``runs/eco-stage.rst``: repair of the edit's own nets, port
-                logic behind the port buffers
-eco-signoff-1   ``runs/signoff-5.rst``: the ECO revision's sign-off run,
-                SIGNOFF PASS
-release-1.0     ``runs/release-1.0.rst``: the release run of both revisions
-                under the release bars, SIGNOFF PASS, own checks and hand-off
-eco-bench-1     ``runs/release-1.0.rst``: the ECO bench's latency and
-                stall-count checks after the release, the queue depth
-base-bench-1,   ``runs/release-1.0.rst``: the stall count in both benches
+================  ================================================================
+Run               Record
+================  ================================================================
+synth-1           ``runs/synthesis.rst``: cell count, LANES kept at 8
+place-1, -2       ``runs/place-floorplan.rst``: outline, scan, setup repair
+                  before legalization
+route-1, -2       ``runs/place-route.rst``: clock tree, scan reorder by clock
+                  leaf, hold buffers halved
+route-3           ``runs/signoff-1.rst``: scan_out gating, the reorder fault that
+                  equivalence found, and the first whole sign-off run
+route-4           ``runs/signoff-1.rst``: M7 over the macros and the centred
+                  bumps, judged by the drop checks alone
+signoff-2         ``runs/signoff-2.rst``: the release run from a fresh clone,
+                  SIGNOFF PASS and the own checks
+trunk-1 to 7      ``runs/clock-trunk.rst``: the hand-built core clock trunk,
+                  gated trees first, tap balance and sizing
+route-5           ``runs/global-route.rst``: less of M6 reserved, global routing
+                  with no overflow
+signoff-3         ``runs/signoff-3.rst``: the release run with the clock trunk,
+                  SIGNOFF PASS and the own checks
+cols-1 to 8       ``runs/lane-columns.rst``: lanes fenced in their columns, every
+                  clock cell LVT, the ingress setup path, pins placed from the
+                  floorplan
+eco-1 to 6        ``runs/eco-stage.rst``: the halted-series ECO on the routed
+                  base, kept off the base's timing paths, and its free sites
+signoff-5         ``runs/signoff-5.rst``: the release run of both revisions, base
+                  SIGNOFF PASS, ECO failed on slew and port buffers
+eco-7             ``runs/eco-stage.rst``: repair of the edit's own nets, port
+                  logic behind the port buffers
+eco-signoff-1     ``runs/signoff-5.rst``: the ECO revision's sign-off run,
+                  SIGNOFF PASS
+release-1.0       ``runs/release-1.0.rst``: the release run of both revisions
+                  under the release bars, SIGNOFF PASS, own checks and hand-off
+eco-bench-1       ``runs/release-1.0.rst``: the ECO bench's latency and
+                  stall-count checks after the release, the queue depth
+base-bench-1,     ``runs/release-1.0.rst``: the stall count in both benches
 eco-bench-2
-trial-1 to 4    ``runs/spares.rst``: the halted-series edit mapped onto three
-                spare plans of the base before routing
-spares-1 to 4   ``runs/spares.rst``: the base with spare groups, the scatter
-                kept to the logic, tie net names, the scan enable's trunk
-eco-spares-1,   ``runs/spares.rst``: the ECO in metal only, no cell added,
-3 and 4         removed, resized or moved
-record-1, -2    ``runs/spares.rst``: the sign-off runs that renew the record
-release-1.1     ``runs/release-1.1.rst``: the release run of both revisions with
-                spares, SIGNOFF PASS under the release bars, and hand-off
-spares-5,       the specification's Spare cells: four fabric spare flops, the
-eco-spares-5    spare listing in the connection rule, the map check
-grade-base to   ``runs/speed-grade-1500.rst``: the release 1.1 layout at 666 ps
-6               by class, synthesis and layout at 666 ps, the scan enable feed,
-                the hold pad after global routing
-tree-0 to 14    ``runs/clock-tree-1500.rst``: the shorter core tree, from 516 to
-                420 ps at SS
-hold-1 to 5     ``runs/hold-recovery.rst``: hold buffers removed or downsized
-                after routing, the margin and the refused removals
-record-3        ``runs/speed-grade-1500.rst``: the four whole sign-off runs of
-                ``grade-6``, SIGNOFF PASS, and the renewed record
-==============  ================================================================
+trial-1 to 4      ``runs/spares.rst``: the halted-series edit mapped onto three
+                  spare plans of the base before routing
+spares-1 to 4     ``runs/spares.rst``: the base with spare groups, the scatter
+                  kept to the logic, tie net names, the scan enable's trunk
+eco-spares-1,     ``runs/spares.rst``: the ECO in metal only, no cell added,
+3 and 4           removed, resized or moved
+record-1, -2      ``runs/spares.rst``: the sign-off runs that renew the record
+release-1.1       ``runs/release-1.1.rst``: the release run of both revisions with
+                  spares, SIGNOFF PASS under the release bars, and hand-off
+spares-5,         the specification's Spare cells: four fabric spare flops, the
+eco-spares-5      spare listing in the connection rule, the map check
+grade-base to     ``runs/speed-grade-1500.rst``: the release 1.1 layout at 666 ps
+6                 by class, synthesis and layout at 666 ps, the scan enable feed,
+                  the hold pad after global routing
+tree-0 to 14      ``runs/clock-tree-1500.rst``: the shorter core tree, from 516 to
+                  420 ps at SS
+hold-1 to 5       ``runs/hold-recovery.rst``: hold buffers removed or downsized
+                  after routing, the margin and the refused removals
+record-3          ``runs/speed-grade-1500.rst``: the four whole sign-off runs of
+                  ``grade-6``, SIGNOFF PASS, and the renewed record
+release-1.1-1500  ``runs/release-1.2.rst``: the release 1.1 layouts timed,
+                  powered and dropped at 666 ps by sign-off's groups
+release-1.2       ``runs/release-1.2.rst``: the release run of both revisions at
+                  both grades under the release bars, SIGNOFF PASS, own checks and
+                  hand-off
+================  ================================================================
