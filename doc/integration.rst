@@ -98,7 +98,6 @@ Balance the chip's clock tree to the mean arrival at the port registers, which
 the hand-off timing views include. The table gives the mean arrivals at the
 port registers of each interface from ``make clock-latency`` on the base
 layout of release 1.2, in its release run ``release-1.2`` (commit eb2a674).
-The ECO layout's means lie within 0.2 ps of these.
 
 =====================  ==============  ==========  ==========  ==========
 Port registers         Clock           SS          TT          FF
@@ -113,9 +112,9 @@ Host (88)              ``fabric_clk``  212.3 ps    158.3 ps    127.1 ps
 The ECO revision's arrivals are within 0.2 ps of these at every interface and
 corner, since the ECO leaves the clock tree as it is and its 25 flops are
 spare flops that were sinks of the tree already. Each port register lies
-within 25.2 ps of its interface's mean at SS, and sign-off's port skew, taken
-against the mean of all port registers, is 20.2 ps against its limit of
-35.7 ps. The arrivals follow the
+within 18.4 ps of its interface's mean at SS, and sign-off's port skew, taken
+against the mean of all port registers, is 15.2 ps against its limit of
+35.7 ps at 1.4 GHz and 33.3 ps at 1.5 GHz (``release-1.2``). The arrivals follow the
 layout, so balance the chip to the figures of the layout that you take.
 
 Each reset is active low, asynchronous at the port and synchronized inside the

@@ -153,7 +153,12 @@ Release 1.1 was signed off at 1.4 GHz only. Its columns at 1.5 GHz are the
 run ``release-1.1-1500``: the sign-off command's timing, clock, power and drop
 groups (``--only``) on the release 1.1 layouts, rebuilt from the tag
 ``release-1.1`` with the same tool versions (8,829 hold buffers, as released),
-with the 1.5 GHz limits and the functional constraints at 666 ps.
+with the 1.5 GHz limits and the functional constraints at 666 ps. Its two
+configurations were release 1.1's own, each with the include changed to the
+1.5 GHz limits, the ``func`` mode's SDC changed to a copy of the current
+functional constraints read at 666 ps, and the power workload given
+``+period_ns=0.666``. They were written in the run's clone and are not
+committed, so ``release-1.1-1500`` is not rebuilt by any make target.
 
 At 1.4 GHz (714 ps), from ``release-1.1`` and ``release-1.2``:
 
