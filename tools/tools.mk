@@ -39,6 +39,11 @@ define run_simulation
 $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) 2>&1 | tee $(3)
 endef
 
+# the same with several tops: $(2) lists them, the bench first and then monitors beside it
+define run_simulation_tops
+$(SIMULATOR) sim -f $(1) $(foreach top,$(2),--top $(top)) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) > $(3) 2>&1
+endef
+
 # equivalence of a netlist to the RTL
 # $(1) netlist, and for another RTL than rtl/, $(2) synthesis stages, $(3) RTL sources, $(4) work folder,
 # $(5) register map for flops that carry spare names
