@@ -296,6 +296,32 @@ $(ECO_EQUIV_STAMP): $(ECO_SYNTH_STAMP)
 	$(call run_equivalence,$(ECO_SYNTH_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_DIR)/checks/eqcheck)
 	$(call close_stamp,eco-equiv)
 
+# power window
+# Each sign-off configuration takes power over its workload's traffic window (power.from_ns and to_ns).
+# The workload runs again in the simulator with scripts/power_window_monitor.sv beside the bench, and the
+# window must open at the first accepted message and close one period past the last destination event,
+# within 2 ns at either end. POWER_WINDOW_CONFIGS names the configurations to check.
+POWER_WINDOW_DIR := $(BUILD)/checks/power_window
+POWER_WINDOW_CONFIGS ?= $(SIGNOFF_CONFIGS)
+
+.PHONY: power-window
+
+power-window: eco-source
+	@mkdir -p $(POWER_WINDOW_DIR)
+	@failed=0; \
+	for config in $(POWER_WINDOW_CONFIGS); do \
+	    name=$$(echo $$config | tr '/' '_' | sed 's/\.toml$$//'); \
+	    { read design; read args; } < <(python3 scripts/power_window.py run $$config) || { failed=1; continue; }; \
+	    python3 -c 'import json, sys, glob, os; design = json.load(open(sys.argv[1])); root = os.path.dirname(sys.argv[1]); \
+	        models = sorted(glob.glob(os.path.join(root, "rtl/models/*.v"))); \
+	        print("\n".join(["-I" + name for name in design["bench"]["inc"]] + models + design["files"] + design["bench"]["files"] \
+	            + ["scripts/power_window_monitor.sv"]))' $$design > $(POWER_WINDOW_DIR)/$$name.f; \
+	    echo "power-window: $$config, $$args"; \
+	    $(call run_simulation_tops,$(POWER_WINDOW_DIR)/$$name.f,sxe_tb power_window_monitor,$(POWER_WINDOW_DIR)/$$name.log,$$args) || true; \
+	    python3 scripts/power_window.py check $$config $(POWER_WINDOW_DIR)/$$name.log || failed=1; \
+	done; \
+	test $$failed = 0 && echo "power-window: PASS" || { echo "power-window: FAIL"; exit 1; }
+
 # continuous integration
 ci:
 	@echo "ci: bench, coverage and mutants"
