@@ -530,3 +530,18 @@ release-1.2       ``runs/release-1.2.rst``: the release run of both revisions at
                   both grades under the release bars, SIGNOFF PASS, own checks and
                   hand-off
 ================  ================================================================
+
+Releases
+--------
+
+Each release's tag stands on a commit that adds only documents to the commit
+that its release run built. Where a checkout carries no tags, you find a
+release by its commit:
+
+===========  =============  ====================
+Tag          Commit         Release run's commit
+===========  =============  ====================
+release-1.0  42a183f        6d60e38
+release-1.1  523f8e6        55afa05
+release-1.2  850079c        eb2a674
+===========  =============  ====================
