@@ -152,13 +152,13 @@ Before and after
 Release 1.1 was signed off at 1.4 GHz only. Its columns at 1.5 GHz are the
 run ``release-1.1-1500``: the sign-off command's timing, clock, power and drop
 groups (``--only``) on the release 1.1 layouts, rebuilt from the tag
-``release-1.1`` with the same tool versions (8,829 hold buffers, as released),
+``release-1.1`` (commit 523f8e6) with the same tool versions (8,829 hold buffers, as released),
 with the 1.5 GHz limits and the functional constraints at 666 ps. Its two
 configurations were release 1.1's own, each with the include changed to the
 1.5 GHz limits, the ``func`` mode's SDC changed to a copy of the current
 functional constraints read at 666 ps, and the power workload given
-``+period_ns=0.666``. They were written in the run's clone and are not
-committed, so ``release-1.1-1500`` is not rebuilt by any make target.
+``+period_ns=0.666``. They are kept in ``runs/release-1.1-1500/``, whose
+guide gives the commands that rebuild the run. No make target rebuilds it.
 
 At 1.4 GHz (714 ps), from ``release-1.1`` and ``release-1.2``:
 

@@ -525,7 +525,8 @@ hold-1 to 5       ``runs/hold-recovery.rst``: hold buffers removed or downsized
 record-3          ``runs/speed-grade-1500.rst``: the four whole sign-off runs of
                   ``grade-6``, SIGNOFF PASS, and the renewed record
 release-1.1-1500  ``runs/release-1.2.rst``: the release 1.1 layouts timed,
-                  powered and dropped at 666 ps by sign-off's groups
+                  powered and dropped at 666 ps by sign-off's groups, with
+                  its configurations in ``runs/release-1.1-1500/``
 release-1.2       ``runs/release-1.2.rst``: the release run of both revisions at
                   both grades under the release bars, SIGNOFF PASS, own checks and
                   hand-off
