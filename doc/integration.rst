@@ -96,26 +96,40 @@ with ``scan_en`` high.
 The block's own clock trees delay each clock from its pin to the registers.
 Balance the chip's clock tree to the mean arrival at the port registers, which
 the hand-off timing views include. The table gives the mean arrivals at the
-port registers of each interface from ``make clock-latency`` on the base
-layout of release 1.2, in its release run ``release-1.2`` (commit eb2a674).
+port registers of each interface on the base layout of release 1.2 (commit
+eb2a674), from ``make clock-latency`` read with sign-off's own extraction of
+that layout. Each register's arrival is taken midway between its early and its
+late arrival, as sign-off takes it.
 
 =====================  ==============  ==========  ==========  ==========
 Port registers         Clock           SS          TT          FF
 =====================  ==============  ==========  ==========  ==========
-Ingress (253)          ``core_clk``    427.2 ps    330.2 ps    274.3 ps
-Credits (8)            ``core_clk``    424.8 ps    328.7 ps    273.1 ps
-``dst_link_up`` (1)    ``core_clk``    420.5 ps    325.9 ps    271.3 ps
-Destinations (520)     ``core_clk``    429.9 ps    332.5 ps    276.3 ps
-Host (88)              ``fabric_clk``  212.3 ps    158.3 ps    127.1 ps
+Ingress (253)          ``core_clk``    415.8 ps    325.2 ps    272.5 ps
+Credits (8)            ``core_clk``    414.6 ps    324.3 ps    272.0 ps
+``dst_link_up`` (1)    ``core_clk``    410.0 ps    321.4 ps    270.1 ps
+Destinations (520)     ``core_clk``    418.5 ps    327.3 ps    274.6 ps
+Host (88)              ``fabric_clk``  207.1 ps    155.7 ps    125.8 ps
 =====================  ==============  ==========  ==========  ==========
 
-The ECO revision's arrivals are within 0.2 ps of these at every interface and
+The ECO revision's arrivals are within 0.3 ps of these at every interface and
 corner, since the ECO leaves the clock tree as it is and its 25 flops are
 spare flops that were sinks of the tree already. Each port register lies
-within 18.4 ps of its interface's mean at SS, and sign-off's port skew, taken
-against the mean of all port registers, is 15.2 ps against its limit of
-35.7 ps at 1.4 GHz and 33.3 ps at 1.5 GHz (``release-1.2``). The arrivals follow the
-layout, so balance the chip to the figures of the layout that you take.
+within 16.0 ps of its interface's mean at SS, and sign-off's port skew, taken
+against the mean arrival of all the clock's registers (419.3 ps at SS), is
+15.2 ps against its limit of 35.7 ps at 1.4 GHz and 33.3 ps at 1.5 GHz
+(``release-1.2``). The arrivals follow the layout, so balance the chip to the
+figures of the layout that you take.
+
+The record of release 1.2 read about 10 ps higher (427.2 ps at the ingress
+and 429.9 ps at the destinations at SS). It took each register's late
+arrival, which carries the constraints' 5% late derate and reads 29.6 ps above
+the midway arrival at SS, on the flow's own extraction, which reads 19.2 ps
+below sign-off's. Most of the latter lies in the trunk wire from
+``clock_trunk_0`` to ``clock_trunk_1``, to which the flow's extraction gives
+34.5 fF against sign-off's 37.9 fF at the same 3.46 kohm. The record now takes
+the midway arrival. ``make clock-latency`` still reads the flow's extraction,
+on which it gives about 18 ps less than the table (398.0 ps at the ingress at
+SS), so take the table or sign-off's figures for the chip.
 
 Each reset is active low, asynchronous at the port and synchronized inside the
 block. Hold each reset low for at least 32 ``core_clk`` cycles and 8
@@ -290,8 +304,8 @@ Every figure that rests on them is an estimate. In the release run
 ``release-1.2`` these are:
 
 * setup and hold slack on paths into and out of the memories,
-* the memories' clock arrival, 447.7 ps on average at SS against 429.7 ps for
-  the core registers (``make clock-latency``),
+* the memories' clock arrival, 437.3 ps on average at SS against 419.3 ps for
+  the core registers (``make clock-latency`` on sign-off's extraction),
 * the static drop, 2.68% on VDD and 2.56% on VSS at 1.4 GHz, and 2.86% and
   2.74% at 1.5 GHz,
 * the power of the TT workload, 199.5 mW with 167.7 mW of it in the macros at

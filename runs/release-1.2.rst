@@ -249,9 +249,34 @@ all memories        432.8  447.7  473.4  40.6
 ==================  =====  =====  =====  ======
 
 The eight lane taps' means lie between 420.7 and 434.9 ps and the six
-central taps' between 426.5 and 437.7 ps. Sign-off's mean arrival over the 797
-port registers is 419.3 ps, about 9 ps below the record's means of the ingress
-and destination registers; the cause of that difference was not examined.
+central taps' between 426.5 and 437.7 ps.
+
+These are late arrivals on the flow's own extraction, as the record took them
+then, and they stand about 10 ps above sign-off's mean arrival of 419.3 ps.
+Sign-off takes that mean over all 25,940 core registers, each midway between
+its early and its late arrival, on its own extraction, and holds only the port
+skew of its 797 port registers to it. The record now takes the midway arrival
+too. Run again on the release layout with ``make clock-latency``, with
+``LAYOUT_WORK`` set to a folder that links the layout's DEF and either
+extraction as ``6_final.def`` and ``6_final.spef``, it gives at SS (ps):
+
+==================  ========  ============  ==================  ========
+Registers           Released  Midway, flow  Midway, sign-off's  Sign-off
+==================  ========  ============  ==================  ========
+Ingress (253)       427.2     398.0         415.8
+Destinations (520)  429.9     400.6         418.5
+Core (25,940)       429.7     400.1         419.3               419.3
+Fabric (145)        213.0     198.1         207.6               207.5
+==================  ========  ============  ==================  ========
+
+The late derate added 29.6 ps, and the flow's extraction took 19.2 ps off.
+Most of the latter lies in the trunk stage from ``clock_trunk_0`` to
+``clock_trunk_1``, 111.0 ps against 129.5 ps of late delay, whose wire the
+flow's extraction gives 34.5 fF against sign-off's 37.9 fF at the same
+3.46 kohm. On sign-off's extraction the corrected record gives sign-off's core
+means at every corner (419.3, 329.8 and 277.9 ps at SS, TT and FF), and the
+ECO layout's arrivals lie within 0.3 ps of the base's. The integration notes
+give the corrected figures.
 
 ``make handoff`` in the same clone wrote GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, the functional constraints of each grade

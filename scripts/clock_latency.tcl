@@ -64,10 +64,15 @@ proc port_registers {bterm} {
   dict keys $found
 }
 
-# Index the clock pins of every register and memory
+# Index the clock pins of every register and memory. Each arrival is taken
+# midway between the early and the late arrival, as sign-off takes it, because
+# the constraints derate the tree by 5% each way and the late arrival alone
+# reads about 30 ps above the tree's delay at SS.
 set arrivals [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  dict set arrivals [plain_name [get_full_name $pin]] [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  dict set arrivals [plain_name [get_full_name $pin]] [expr {($early + $late) / 2}]
 }
 
 proc summary {label clock names} {
