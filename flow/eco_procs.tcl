@@ -75,7 +75,7 @@ proc take_spare {master_name point {clock ""}} {
   set best ""
   set best_distance 1e18
   foreach inst [dict get $::spare_pool $master_name] {
-    if {$clock ne "" && [ungated_port [pin_net $inst CLK]] ne $clock} {
+    if {$clock ne "" && [clock_port [pin_net $inst CLK] 0] ne $clock} {
       continue
     }
     lassign [center $inst] spare_x spare_y
@@ -345,31 +345,6 @@ proc eco_gate {master name point inputs} {
   set output [eco_net ${name}_y]
   eco_connect $inst Y $output
   return $output
-}
-
-# Trace a clock net up to its port through buffers and clock gates
-proc clock_port {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms] > 0} {
-      return [[lindex $bterms 0] getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set inputs [signal_inputs $inst]
-      if {[llength $inputs] != 1} {
-        return ""
-      }
-      set input [lindex $inputs 0]
-    }
-    set net [$input getNet]
-  }
-  return ""
 }
 
 # Take a spare scan flop on an ungated leaf of a neighbouring register's

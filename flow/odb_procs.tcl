@@ -210,9 +210,10 @@ proc pin_center {inst pin} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Trace a clock net up to its port, and give none if a clock gate lies on the way
-proc ungated_port {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+# Trace a clock net up to its port through buffers and inverters, and through
+# clock gates unless through_gates is 0, when a gate on the way gives no port
+proc clock_port {net {through_gates 1}} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set bterms [$net getBTerms]
     if {[llength $bterms] > 0} {
       return [[lindex $bterms 0] getName]
@@ -222,8 +223,15 @@ proc ungated_port {net} {
       return ""
     }
     set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {!$through_gates} {
+        return ""
+      }
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
     set inputs [signal_inputs $inst]
-    if {[string match ICG* [[$inst getMaster] getName]] || [llength $inputs] != 1} {
+    if {[llength $inputs] != 1} {
       return ""
     }
     set net [[lindex $inputs 0] getNet]
@@ -373,7 +381,7 @@ proc check_spares {stage} {
     }
     if {$clock ne ""} {
       set leaf [[$inst findITerm CLK] getNet]
-      set port [ungated_port $leaf]
+      set port [clock_port $leaf 0]
       if {$port ne $clock} {
         lappend faults "$name is clocked from '$port', not an ungated leaf of $clock"
       } else {

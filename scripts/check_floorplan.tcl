@@ -373,30 +373,6 @@ proc passes_through {inst} {
   expr {[llength [signal_inputs $inst]] == 1 && ![string match SDFH* [[$inst getMaster] getName]]}
 }
 
-# Trace a clock pin back through buffers and clock gates to its port
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms] > 0} {
-      return [[lindex $bterms 0] getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[passes_through $inst]} {
-      set net [[lindex [signal_inputs $inst] 0] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 # Follow a net forward through buffers and inverters to scan inputs and scan_out
 proc scan_loads {net} {
   set found {}
@@ -484,7 +460,7 @@ for {set number 0} {$number < [llength $expected_clocks]} {incr number} {
       break
     }
     dict set chained $what $number
-    lappend clocks [clock_source [$what findITerm CLK]]
+    lappend clocks [clock_port [[$what findITerm CLK] getNet]]
     incr length
     set last $what
     set inverted [expr {!$inverted}]
@@ -514,7 +490,7 @@ for {set number 0} {$number < [llength $expected_clocks]} {incr number} {
       }
       set inst [$driver getInst]
       if {[string match SDFH* [[$inst getMaster] getName]]} {
-        if {[clock_source [$inst findITerm CLK]] ne [lindex $clocks 0]} {
+        if {[clock_port [[$inst findITerm CLK] getNet]] ne [lindex $clocks 0]} {
           lappend chain_faults "chain $number ends on a synchronizer"
         }
         break
