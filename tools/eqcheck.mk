@@ -4,11 +4,12 @@ EQCHECK ?= eqcheck
 EQCHECK_SYNTHESIS ?= gatesyn
 
 # inputs
-EQCHECK_NETLIST ?= build/synth/margilan_sxe.synth.v
-EQCHECK_HINTS ?= build/synth/stages
+BUILD ?= build
+EQCHECK_NETLIST ?= $(BUILD)/synth/margilan_sxe.synth.v
+EQCHECK_HINTS ?= $(BUILD)/synth/stages
 EQCHECK_LANES ?= $(or $(LANES),8)
 EQCHECK_SOURCES ?=
-EQCHECK_DIR ?= build/checks/eqcheck
+EQCHECK_DIR ?= $(BUILD)/checks/eqcheck
 EQCHECK_NAME ?= $(basename $(notdir $(EQCHECK_NETLIST)))
 EQCHECK_THREADS ?= 2
 EQCHECK_BUDGET_S ?= 3600

@@ -1,7 +1,8 @@
 # Simulator checks
 
 SIMULATOR ?= poppy
-CHECKS_DIR ?= build/checks
+BUILD ?= build
+CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 KIT_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
@@ -64,7 +65,7 @@ reset-x: $(CHECK_CELL_MODELS)
 # SCAN_NETLIST is the stitched netlist. The chain list comes from the netlist itself, and the bench shifts a
 # random pattern through every chain and counts each chain's length against it.
 SCAN_DIR := $(CHECKS_DIR)/scan
-SCAN_NETLIST ?= build/flow/results/asap7/margilan_sxe/base/6_final.v
+SCAN_NETLIST ?= $(BUILD)/flow/results/asap7/margilan_sxe/base/6_final.v
 
 scan-shift: $(CHECK_CELL_MODELS)
 	@test -f "$(SCAN_NETLIST)" || { echo "scan-shift: no stitched netlist at $(SCAN_NETLIST)"; exit 1; }
