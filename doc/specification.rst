@@ -1354,8 +1354,10 @@ behind a clock gate, and stops if there is none. No clock net changes.
 * ``write_flags`` and ``halt_clear[7:0]`` take spare flops of the groups at
   ``sxe_host_regs``, on ungated leaves of the central band's taps.
 
-The table gives the leaves as built in the ECO layout run ``eco-spares-4``
-(commit dbf66a2), as the ECO layout stage's log lists them.
+The table gives the leaves as built in the ECO layout of release 1.2 (run
+``release-1.2``, commit eb2a674), as the ECO layout stage prints them in its
+log, one line for each flop that it takes (``6_0_eco.log``). The ECO keeps
+the same leaves at both speed grades, since both sign off one layout.
 
 .. list-table::
    :header-rows: 1
@@ -1365,80 +1367,80 @@ The table gives the leaves as built in the ECO layout run ``eco-spares-4``
      - Spare flop
      - Leaf
    * - ``u_host_regs.write_flags$_DFFE_PP_``
-     - ``spare_g29_sdfhx1_0``
-     - ``clknet_leaf_106_clock_tap_central_net``
-   * - ``u_host_regs.halt_clear[0]$_DFF_P_``
-     - ``spare_g29_sdfhx1_1``
-     - ``clknet_leaf_106_clock_tap_central_net``
-   * - ``u_host_regs.halt_clear[1]$_DFF_P_``
      - ``spare_g26_sdfhx1_1``
-     - ``clknet_leaf_106_clock_tap_central_net``
-   * - ``u_host_regs.halt_clear[2]$_DFF_P_``
-     - ``spare_g25_sdfhx1_0``
-     - ``clknet_leaf_105_clock_tap_central_net``
-   * - ``u_host_regs.halt_clear[3]$_DFF_P_``
+     - ``clknet_leaf_18_clock_tap_central0_net``
+   * - ``u_host_regs.halt_clear[0]$_DFF_P_``
      - ``spare_g26_sdfhx1_0``
-     - ``clknet_leaf_106_clock_tap_central_net``
-   * - ``u_host_regs.halt_clear[4]$_DFF_P_``
+     - ``clknet_leaf_18_clock_tap_central0_net``
+   * - ``u_host_regs.halt_clear[1]$_DFF_P_``
      - ``spare_g27_sdfhx1_1``
-     - ``clknet_leaf_106_clock_tap_central_net``
+     - ``clknet_leaf_19_clock_tap_central0_net``
+   * - ``u_host_regs.halt_clear[2]$_DFF_P_``
+     - ``spare_g27_sdfhx1_0``
+     - ``clknet_leaf_19_clock_tap_central0_net``
+   * - ``u_host_regs.halt_clear[3]$_DFF_P_``
+     - ``spare_g24_sdfhx1_1``
+     - ``clknet_leaf_19_clock_tap_central0_net``
+   * - ``u_host_regs.halt_clear[4]$_DFF_P_``
+     - ``spare_g24_sdfhx1_0``
+     - ``clknet_leaf_19_clock_tap_central0_net``
    * - ``u_host_regs.halt_clear[5]$_DFF_P_``
      - ``spare_g25_sdfhx1_1``
-     - ``clknet_leaf_105_clock_tap_central_net``
+     - ``clknet_leaf_21_clock_tap_central0_net``
    * - ``u_host_regs.halt_clear[6]$_DFF_P_``
-     - ``spare_g28_sdfhx1_0``
-     - ``clknet_leaf_105_clock_tap_central_net``
+     - ``spare_g25_sdfhx1_0``
+     - ``clknet_leaf_21_clock_tap_central0_net``
    * - ``u_host_regs.halt_clear[7]$_DFF_P_``
-     - ``spare_g28_sdfhx1_1``
-     - ``clknet_leaf_105_clock_tap_central_net``
+     - ``spare_g28_sdfhx1_0``
+     - ``clknet_leaf_20_clock_tap_central0_net``
    * - ``g_lane[0].u_lane.halted_clear$_DFF_P_``
      - ``spare_g00_sdfhx1_1``
-     - ``clknet_leaf_40_clock_branch_lane0_net``
+     - ``clknet_leaf_51_clock_branch_lane0_net``
    * - ``g_lane[0].u_lane.halted$_DFF_P_``
      - ``spare_g00_sdfhx1_0``
-     - ``clknet_leaf_40_clock_branch_lane0_net``
+     - ``clknet_leaf_51_clock_branch_lane0_net``
    * - ``g_lane[1].u_lane.halted_clear$_DFF_P_``
      - ``spare_g03_sdfhx1_1``
-     - ``clknet_leaf_47_clock_branch_lane1_net``
+     - ``clknet_leaf_101_clock_branch_lane1_net``
    * - ``g_lane[1].u_lane.halted$_DFF_P_``
-     - ``spare_g04_sdfhx1_1``
-     - ``clknet_leaf_47_clock_branch_lane1_net``
+     - ``spare_g03_sdfhx1_0``
+     - ``clknet_leaf_101_clock_branch_lane1_net``
    * - ``g_lane[2].u_lane.halted_clear$_DFF_P_``
      - ``spare_g06_sdfhx1_1``
-     - ``clknet_leaf_58_clock_branch_lane2_net``
+     - ``clknet_leaf_31_clock_branch_lane2_net``
    * - ``g_lane[2].u_lane.halted$_DFF_P_``
      - ``spare_g06_sdfhx1_0``
-     - ``clknet_leaf_58_clock_branch_lane2_net``
+     - ``clknet_leaf_31_clock_branch_lane2_net``
    * - ``g_lane[3].u_lane.halted_clear$_DFF_P_``
-     - ``spare_g10_sdfhx1_1``
-     - ``clknet_leaf_87_clock_branch_lane3_net``
+     - ``spare_g09_sdfhx1_1``
+     - ``clknet_leaf_34_clock_branch_lane3_net``
    * - ``g_lane[3].u_lane.halted$_DFF_P_``
-     - ``spare_g10_sdfhx1_0``
-     - ``clknet_leaf_87_clock_branch_lane3_net``
+     - ``spare_g09_sdfhx1_0``
+     - ``clknet_leaf_43_clock_branch_lane3_net``
    * - ``g_lane[4].u_lane.halted_clear$_DFF_P_``
      - ``spare_g12_sdfhx1_1``
-     - ``clknet_leaf_58_clock_branch_lane4_net``
+     - ``clknet_leaf_47_clock_branch_lane4_net``
    * - ``g_lane[4].u_lane.halted$_DFF_P_``
      - ``spare_g12_sdfhx1_0``
-     - ``clknet_leaf_58_clock_branch_lane4_net``
+     - ``clknet_leaf_47_clock_branch_lane4_net``
    * - ``g_lane[5].u_lane.halted_clear$_DFF_P_``
      - ``spare_g15_sdfhx1_1``
-     - ``clknet_leaf_35_clock_branch_lane5_net``
+     - ``clknet_leaf_38_clock_branch_lane5_net``
    * - ``g_lane[5].u_lane.halted$_DFF_P_``
-     - ``spare_g16_sdfhx1_1``
-     - ``clknet_leaf_35_clock_branch_lane5_net``
+     - ``spare_g15_sdfhx1_0``
+     - ``clknet_leaf_38_clock_branch_lane5_net``
    * - ``g_lane[6].u_lane.halted_clear$_DFF_P_``
      - ``spare_g18_sdfhx1_1``
-     - ``clknet_leaf_66_clock_branch_lane6_net``
+     - ``clknet_leaf_99_clock_branch_lane6_net``
    * - ``g_lane[6].u_lane.halted$_DFF_P_``
-     - ``spare_g19_sdfhx1_1``
-     - ``clknet_leaf_66_clock_branch_lane6_net``
+     - ``spare_g18_sdfhx1_0``
+     - ``clknet_leaf_99_clock_branch_lane6_net``
    * - ``g_lane[7].u_lane.halted_clear$_DFF_P_``
      - ``spare_g21_sdfhx1_1``
-     - ``clknet_leaf_37_clock_branch_lane7_net``
+     - ``clknet_leaf_97_clock_branch_lane7_net``
    * - ``g_lane[7].u_lane.halted$_DFF_P_``
      - ``spare_g21_sdfhx1_0``
-     - ``clknet_leaf_37_clock_branch_lane7_net``
+     - ``clknet_leaf_97_clock_branch_lane7_net``
 
 No added flop joins a gate that serves unreset storage. The added flops are
 joined to core chains 0 to 14 in metal, after the register beside which each
@@ -1541,8 +1543,9 @@ and two or three cells in the status bit's mux.
 The ECO therefore needs well under half of the 300 cells that the
 specification allows. The limit applies to the layout, not to these figures.
 The layout edit is made on spares in the metal and via layers alone. The ECO
-layout run ``eco-spares-4`` (commit dbf66a2) used 141 spares, 132 for the logic
-and 9 as slew buffers, and added, removed, resized and moved no cell. Changed cells are
+layout of release 1.2 (run ``release-1.2``, commit eb2a674) used 148 spares,
+140 for the logic and 8 as slew buffers, and added, removed, resized and moved
+no cell, as the stage's list of used spares (``eco_cells.txt``) gives them. Changed cells are
 counted as the sign-off command's ``[frozen]`` check counts them against the
 routed base layout, fillers included. The limit of 300 applies to the sum of
 its figures ``cells_added`` and ``cells_moved``, and the revision's own goal
