@@ -322,6 +322,30 @@ power-window: eco-source
 	done; \
 	test $$failed = 0 && echo "power-window: PASS" || { echo "power-window: FAIL"; exit 1; }
 
+# memory accesses in the power window
+# The memory models charge every clock edge whatever the enables say. The workload runs again with
+# scripts/memory_access_monitor.sv beside the bench, which counts each memory's clock edges and accesses in
+# the configuration's power window, and scripts/memory_accesses.py turns them into the model's charge with
+# and without a gate on each memory clock pin. MEMORY_ACCESS_CONFIGS names the configurations.
+MEMORY_ACCESS_DIR := $(BUILD)/checks/memory_accesses
+MEMORY_ACCESS_CONFIGS ?= $(SIGNOFF_CONFIGS)
+
+.PHONY: memory-accesses
+
+memory-accesses: eco-source
+	@mkdir -p $(MEMORY_ACCESS_DIR)
+	@failed=0; \
+	for config in $(MEMORY_ACCESS_CONFIGS); do \
+	    name=$$(echo $$config | tr '/' '_' | sed 's/\.toml$$//'); \
+	    args=$$(python3 scripts/memory_accesses.py run $$config $(MEMORY_ACCESS_DIR)/$$name.f) || { failed=1; continue; }; \
+	    echo "memory-accesses: $$config, $$args"; \
+	    $(call run_simulation_tops,$(MEMORY_ACCESS_DIR)/$$name.f,sxe_tb memory_access_monitor,$(MEMORY_ACCESS_DIR)/$$name.log,$$args) || true; \
+	    grep '^MEMORY-ACCESSES \(window\|kind\)' $(MEMORY_ACCESS_DIR)/$$name.log || true; \
+	    python3 scripts/memory_accesses.py estimate $(MEMORY_ACCESS_DIR)/$$name.log --title "$$config" \
+	        > $(MEMORY_ACCESS_DIR)/$$name.rst || failed=1; \
+	done; \
+	test $$failed = 0 && echo "memory-accesses: PASS" || { echo "memory-accesses: FAIL"; exit 1; }
+
 # continuous integration
 ci:
 	@echo "ci: bench, coverage and mutants"
