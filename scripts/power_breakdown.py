@@ -801,7 +801,11 @@ def breakdown(folder, netlist_path, masters, designs):
                f"{sum(len(pins) for pins in design.memory_clock.values())} memory clock pins are reached, "
                f"{sum(1 for pins in design.memory_clock.values() for pin in pins if pin[2] is not None)} of them "
                f"through a gate.")
-    return "\n\n".join(block.strip("\n") for block in out if block.strip()) + "\n\n"
+    summary = [name, f"{period:g}", f"{window_kind}, {start:g} to {end:g}", number(report["power_mw"]),
+               number(report["macro_power_mw"]), number(standard_cell_mw), number(milli(standard_total[2]), 4),
+               number(tree_total), number(milli(sum(entry[1] for entry in hold.values()))),
+               f"{100.0 * total_gated / len(flops):.1f}", f"{sum(duty.values()) / len(duty):.3f}"]
+    return "\n\n".join(block.strip("\n") for block in out if block.strip()) + "\n\n", summary
 
 
 def main():
@@ -819,9 +823,19 @@ def main():
         if not os.path.isdir(folder):
             fail(f"{folder} is not a folder")
     designs = {}
+    summaries = []
     for folder, netlist in pairs:
-        sys.stdout.write(breakdown(folder, netlist, masters, designs))
+        text, summary = breakdown(folder, netlist, masters, designs)
+        summaries.append(summary)
+        sys.stdout.write(text)
         sys.stdout.flush()
+    if len(summaries) > 1:
+        print(heading("Summary", "-") + "\n")
+        print(table(["Configuration", "Period ns", "Window ns", "Total mW", "Macro mW", "Std cells mW",
+                     "Std leakage mW", "Clock tree mW", "Hold buffers mW", "% flops gated", "Mean duty"],
+                    summaries))
+        print("Standard cells are report.json's total less its macro figure. Clock tree is the tree and gates "
+              "traced in the netlist. Mean duty is the gates' mean enable duty in the window.\n")
     progress(f"PASS, {len(pairs)} {'run' if len(pairs) == 1 else 'runs'} broken down")
 
 
