@@ -156,7 +156,7 @@ def read_report(folder):
         fail(f"cannot read {path}: {error}")
     figures = report.get("figures", {})
     wanted = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
-              "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns", "period_ns"]
+              "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns"]
     values = {}
     for key in wanted:
         value = figures.get(key)
@@ -170,13 +170,18 @@ def read_report(folder):
     if not found:
         fail(f"unparsed power item in {path}: {items['total']}")
     values["run"], values["mode"], values["corner"] = found.group(1), found.group(2), found.group(3)
+    found = re.search(r"signs it off at (\S+) ns", items.get("period/core_clk", ""))
+    if not found:
+        fail(f"{path} has no power item that gives the core clock period")
+    values["period_ns"] = float(found.group(1))
+    values["notes"] = report.get("checks", {}).get("power", {}).get("notes", [])
     values["name"] = report.get("name") or fail(f"{path} names no configuration")
     values["verdict"] = report.get("verdict", "none")
     return values
 
 
-# Read the window of the activity run from its command line
-def read_window(folder, workload_ns):
+# Read the window of the activity run from its command line, and hold it to the power check's note
+def read_window(folder, workload_ns, notes):
     path = os.path.join(folder, "activity", "run.log.cmd")
     if not os.path.isfile(path):
         fail(f"{path} is missing, so the activity window is unknown")
@@ -190,10 +195,18 @@ def read_window(folder, workload_ns):
         end = float(end[0]) if end else None
     except ValueError:
         fail(f"unparsed window in {path}")
+    stated = [re.search(r"activity is counted from (\S+) to (\S+) ns", note) for note in notes]
+    stated = [found for found in stated if found]
     if start is None and end is None:
+        if stated:
+            fail(f"the power check states a window, and {path} sets none")
         return 0.0, workload_ns, "whole run"
     if start is None or end is None:
         fail(f"{path} sets only one end of the window")
+    if len(stated) != 1 or (float(stated[0].group(1)), float(stated[0].group(2))) != (start, end):
+        fail(f"the power check's note does not state the window {start:g} to {end:g} ns of {path}")
+    if abs((end - start) - workload_ns) > 1e-6:
+        fail(f"report.json's workload_ns {workload_ns:g} is not the window's length, {end - start:g} ns")
     return start, end, "traffic window"
 
 
@@ -493,7 +506,7 @@ def sum_power(records):
 def breakdown(folder, netlist_path, masters, designs):
     progress(f"reading {folder}")
     report = read_report(folder)
-    start, end, window_kind = read_window(folder, report["workload_ns"])
+    start, end, window_kind = read_window(folder, report["workload_ns"], report["notes"])
     instances = read_instances(folder)
     if netlist_path not in designs:
         designs[netlist_path] = Design(netlist_path, masters)
@@ -510,7 +523,7 @@ def breakdown(folder, netlist_path, masters, designs):
         f"Power is taken on the run {report['run']} in mode {report['mode']} at corner {report['corner']}, "
         f"over the {window_kind}, {start:g} to {end:g} ns ({end - start:g} ns, and report.json gives workload_ns "
         f"{report['workload_ns']:g}). The window is read from the command line of sign-off's activity run, "
-        f"which sets none for a whole run.")
+        f"which sets none for a whole run, and held to the power check's note.")
 
     # netlist and table agree
     netlist_cells = design.cells
