@@ -818,7 +818,12 @@ def breakdown(folder, netlist_path, masters, designs):
                number(report["macro_power_mw"]), number(standard_cell_mw), number(milli(standard_total[2]), 4),
                number(tree_total), number(milli(sum(entry[1] for entry in hold.values()))),
                f"{100.0 * total_gated / len(flops):.1f}", f"{sum(duty.values()) / len(duty):.3f}"]
-    return "\n\n".join(block.strip("\n") for block in out if block.strip()) + "\n\n", summary
+    by_unit_mw = {row_title(row) if row[0] != "unit" else None: milli(entry[4]) for row, entry in by_row.items()}
+    by_unit_mw.pop(None, None)
+    by_unit_mw.update({key: milli(value[1]) for key, value in groups.items()})
+    by_unit_mw["standard cells"] = standard_cell_mw
+    label = f"{name}, {'window' if window_kind == 'traffic window' else 'whole run'}"
+    return "\n\n".join(block.strip("\n") for block in out if block.strip()) + "\n\n", summary, (label, by_unit_mw)
 
 
 def main():
@@ -837,9 +842,11 @@ def main():
             fail(f"{folder} is not a folder")
     designs = {}
     summaries = []
+    unit_columns = []
     for folder, netlist in pairs:
-        text, summary = breakdown(folder, netlist, masters, designs)
+        text, summary, units = breakdown(folder, netlist, masters, designs)
         summaries.append(summary)
+        unit_columns.append(units)
         sys.stdout.write(text)
         sys.stdout.flush()
     if len(summaries) > 1:
@@ -849,6 +856,17 @@ def main():
                     summaries))
         print("Standard cells are report.json's total less its macro figure. Clock tree is the tree and gates "
               "traced in the netlist. Mean duty is the gates' mean enable duty in the window.\n")
+        rows_wanted = ["walk, 8 lanes", "scaler, 8 lanes", "crossbar", "queue logic, 8 queues", "ingress",
+                       "host (AHB slave, bridge, registers)"] + [CLOCK_TITLES[part] for _, part in CLOCK_ROWS] + [
+                       "hold buffers (hold*)", "spares (spare_*)", "standard cells"]
+        rows = []
+        for key in rows_wanted:
+            rows.append([key] + [number(units[key]) if key in units else "none" for _, units in unit_columns])
+        rest = [label_units[1]["standard cells"] - sum(label_units[1].get(key, 0.0) for key in rows_wanted[:-1])
+                for label_units in unit_columns]
+        rows.insert(-1, ["resets, scan and the rest"] + [number(value) for value in rest])
+        print(heading("Standard-cell power by unit, mW", "-") + "\n")
+        print(table(["Unit"] + [label for label, _ in unit_columns], rows))
     progress(f"PASS, {len(pairs)} {'run' if len(pairs) == 1 else 'runs'} broken down")
 
 
