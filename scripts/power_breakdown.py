@@ -174,6 +174,8 @@ def read_report(folder):
     if not found:
         fail(f"{path} has no power item that gives the core clock period")
     values["period_ns"] = float(found.group(1))
+    drop = figures.get("ir_drop_pct")
+    values["ir_drop_pct"] = float(drop) if isinstance(drop, (int, float)) and not isinstance(drop, bool) else None
     values["notes"] = report.get("checks", {}).get("power", {}).get("notes", [])
     values["name"] = report.get("name") or fail(f"{path} names no configuration")
     values["verdict"] = report.get("verdict", "none")
@@ -817,7 +819,8 @@ def breakdown(folder, netlist_path, masters, designs):
     summary = [name, f"{period:g}", f"{window_kind}, {start:g} to {end:g}", number(report["power_mw"]),
                number(report["macro_power_mw"]), number(standard_cell_mw), number(milli(standard_total[2]), 4),
                number(tree_total), number(milli(sum(entry[1] for entry in hold.values()))),
-               f"{100.0 * total_gated / len(flops):.1f}", f"{sum(duty.values()) / len(duty):.3f}"]
+               f"{100.0 * total_gated / len(flops):.1f}", f"{sum(duty.values()) / len(duty):.3f}",
+               f"{report['ir_drop_pct']:.2f}" if report["ir_drop_pct"] is not None else "not run"]
     by_unit_mw = {row_title(row) if row[0] != "unit" else None: milli(entry[4]) for row, entry in by_row.items()}
     by_unit_mw.pop(None, None)
     by_unit_mw.update({key: milli(value[1]) for key, value in groups.items()})
@@ -852,10 +855,11 @@ def main():
     if len(summaries) > 1:
         print(heading("Summary", "-") + "\n")
         print(table(["Configuration", "Period ns", "Window ns", "Total mW", "Macro mW", "Std cells mW",
-                     "Std leakage mW", "Clock tree mW", "Hold buffers mW", "% flops gated", "Mean duty"],
+                     "Std leakage mW", "Clock tree mW", "Hold buffers mW", "% flops gated", "Mean duty", "Drop %"],
                     summaries))
         print("Standard cells are report.json's total less its macro figure. Clock tree is the tree and gates "
-              "traced in the netlist. Mean duty is the gates' mean enable duty in the window.\n")
+              "traced in the netlist. Mean duty is the gates' mean enable duty in the window. Drop is report.json's "
+              "static drop at that power, the worse rail.\n")
         rows_wanted = ["walk, 8 lanes", "scaler, 8 lanes", "crossbar", "queue logic, 8 queues", "ingress",
                        "host (AHB slave, bridge, registers)"] + [CLOCK_TITLES[part] for _, part in CLOCK_ROWS] + [
                        "hold buffers (hold*)", "spares (spare_*)", "standard cells"]
