@@ -9,7 +9,17 @@ set core [$block getCoreArea]
 set clock_flavour L
 set trunk_cell [[ord::get_db] findMaster BUFx24_ASAP7_75t_$clock_flavour]
 set branch_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$clock_flavour]
-set tree_cells [lmap size {x2 x3 x4f x6f x8 x12f x16f} {format BUF%s_ASAP7_75t_%s $size $clock_flavour}]
+set tree_cells [lmap size $::env(CTS_TREE_BUFFERS) {format BUF%s_ASAP7_75t_%s $size $clock_flavour}]
+
+# Build the trees from buffers up to x8, and drive the sink clusters and the
+# roots behind the gates with a small buffer at a relaxed slew. With x12f and
+# x16f cells at the libraries' slew, the leaves drove about nine pins each and
+# the tree above the gates drew a fifth of the standard-cell power in traffic.
+set leaf_cell [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)_ASAP7_75t_$clock_flavour]
+set gated_root_cell [[ord::get_db] findMaster $::env(CTS_GATED_ROOT_BUFFER)_ASAP7_75t_$clock_flavour]
+set leaf_options [list -sink_clustering_buffer [$leaf_cell getName] -max_slew $::env(CTS_LEAF_SLEW) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+set gated_cells [lmap size $::env(CTS_GATED_BUFFERS) {format BUF%s_ASAP7_75t_%s $size $clock_flavour}]
 
 source [file join [file dirname [info script]] odb_procs.tcl]
 
@@ -186,10 +196,30 @@ while {[llength $pending] > 0} {
 # taps' trees then see each gate's delay to its registers and start that
 # gate early by as much. Listed with the taps in one pass, the gated trees
 # are built but not balanced, and gated registers came up to 300 ps late.
-clock_tree_synthesis -buf_list $tree_cells -root_buf [$branch_cell getName] \
-  -sink_clustering_buffer [$branch_cell getName] -sink_clustering_enable -repair_clock_nets -clk_nets $gated_nets
+clock_tree_synthesis -buf_list $gated_cells -root_buf [$gated_root_cell getName] \
+  {*}$leaf_options -sink_clustering_enable -repair_clock_nets -clk_nets $gated_nets
+
+# Keep the trees behind the gates as built. The taps' tree builder otherwise
+# sizes every buffer behind a gate up to the fastest cell to start the gates
+# late, and those buffers toggle with every enabled cycle.
+set kept 0
+set pending [lmap name $gated_nets {$block findNet $name}]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    incr kept
+    lappend pending [driven_net $inst]
+  }
+}
+puts "Clock trunk: $kept buffers behind the gates kept as built"
 set leaf_nets [lmap net [dict values $taps] {$net getName}]
 lappend leaf_nets fabric_clk
 puts "Clock trunk: [llength $trunk_cells] trunk buffers, [dict size $taps] taps, [llength $gated_nets] gated nets"
 set ::env(CTS_ARGS) [list -buf_list $tree_cells -root_buf [$branch_cell getName] \
-  -sink_clustering_buffer [$branch_cell getName] -sink_clustering_enable -repair_clock_nets -clk_nets $leaf_nets]
+  {*}$leaf_options -sink_clustering_enable -repair_clock_nets -clk_nets $leaf_nets]

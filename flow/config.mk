@@ -52,6 +52,14 @@ export TNS_END_PERCENT = 100
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
+# Clock tree cells by size, slew aim at the registers in ps, and sink clusters
+export CTS_TREE_BUFFERS ?= x2 x3 x4f x6f x8
+export CTS_LEAF_BUFFER ?= BUFx6f
+export CTS_LEAF_SLEW ?= 45
+export CTS_CLUSTER_SIZE ?= 24
+export CTS_CLUSTER_DIAMETER ?= 60
+export CTS_GATED_BUFFERS ?= x3 x4f x6f
+export CTS_GATED_ROOT_BUFFER ?= BUFx6f
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC_FILE = $(SDC_FILE)
