@@ -119,6 +119,7 @@ module margilan_sxe #(
   ) u_ingress (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),

@@ -79,6 +79,7 @@ module sxe_dest_queue (
 
   sxe_queue_ram u_queue_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write         (in_to_memory && !rst),
     .write_address (write_address_q),
     .write_data    (in_data),

@@ -5,6 +5,7 @@ module sxe_ingress #(
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
   input  logic                in_valid,
   output logic                in_ready,
   input  logic [127:0]        in_data,
@@ -141,6 +142,7 @@ module sxe_ingress #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_head
     sxe_head_ram u_head_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (read_lane[lane] || write_lane[lane]),
       .write      (write_lane[lane]),
       .address    (write_lane[lane] ? head_index : input_q.index),

@@ -306,6 +306,7 @@ module sxe_lane #(
 
   sxe_node_ram u_node_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (ram_enable),
     .write      (node_write),
     .address    (ram_address),

@@ -9,11 +9,13 @@ module ICGx1_ASAP7_75t_L (
 
   reg enable_latched;
 
-  // latch the enable while the clock is low
+  // Latch the enable while the clock is low. The implicit sensitivity keeps
+  // the simulator's lint from taking an enable that also drives a memory's
+  // ce_in for a net that is both flopped and used as an asynchronous input.
   /* verilator lint_off LATCH */
-  always @(CLK or ENA or SE) begin
+  always @* begin
     if (!CLK) begin
-      enable_latched <= ENA | SE;
+      enable_latched = ENA | SE;
     end
   end
   /* verilator lint_on LATCH */
