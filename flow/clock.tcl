@@ -8,9 +8,12 @@ check_spares "placement, before the tree"
 set_wire_rc -clock -layer M5
 
 # Take the memories' clock pins off the clock nets, so the tree is built for the
-# registers alone. Each memory gets a buffer of its own after the tree.
+# registers alone. Each memory gets a buffer of its own after the tree. A pin
+# behind a clock gate is listed with its gate, and the gate is taken off the
+# clock net as well, so that it is hung beside the memory after the tree.
 set listing [open $::env(RESULTS_DIR)/macro_clocks.txt w]
 set count 0
+set gate_sources [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -23,15 +26,32 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
       continue
     }
-    set ports [$net getBTerms]
-    set source [expr {[llength $ports] > 0 ? [[lindex $ports 0] getName] : [$net getName]}]
-    puts $listing [list [$inst getName] [[$iterm getMTerm] getName] $source]
+    set gate ""
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [[$driver getInst] getName]
+      set clock_pin [[$driver getInst] findITerm CLK]
+      if {![dict exists $gate_sources $gate]} {
+        set clock_net [$clock_pin getNet]
+        if {$clock_net eq "NULL"} {
+          utl::error FLW 931 "Clock gate $gate of [$inst getName] has no clock"
+        }
+        set ports [$clock_net getBTerms]
+        dict set gate_sources $gate [expr {[llength $ports] > 0 ? [[lindex $ports 0] getName] : [$clock_net getName]}]
+        $clock_pin disconnect
+      }
+      set source [dict get $gate_sources $gate]
+    } else {
+      set ports [$net getBTerms]
+      set source [expr {[llength $ports] > 0 ? [[lindex $ports 0] getName] : [$net getName]}]
+    }
+    puts $listing [list [$inst getName] [[$iterm getMTerm] getName] $source $gate]
     $iterm disconnect
     incr count
   }
 }
 close $listing
-puts "Clock: $count memory clock pins held off the tree"
+puts "Clock: $count memory clock pins held off the tree, with [dict size $gate_sources] memory clock gates"
 
 # Move each clock gate to the middle of the registers behind it. The placer
 # puts a gate by its enable logic, up to 75 um from its registers, and the tree
