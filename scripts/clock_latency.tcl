@@ -92,7 +92,7 @@ proc summary {label clock names} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
-  set line [format "%-4s %-14s %-11s %6d %7.1f %7.1f %7.1f %6.1f %6.1f" $corner $label $clock \
+  set line [format "%-4s %-20s %-11s %6d %7.1f %7.1f %7.1f %6.1f %6.1f" $corner $label $clock \
     [llength $values] $low $mean $high [expr {$high - $low}] [expr {max($high - $mean, $mean - $low)}]]
   puts $line
   puts $::output $line
@@ -100,7 +100,7 @@ proc summary {label clock names} {
 
 set output [open $::env(LATENCY_OUT) a]
 if {[tell $output] == 0} {
-  puts $output [format "%-4s %-14s %-11s %6s %7s %7s %7s %6s %6s" \
+  puts $output [format "%-4s %-20s %-11s %6s %7s %7s %7s %6s %6s" \
     corner group clock pins min mean max spread off]
 }
 
@@ -181,5 +181,50 @@ foreach clock {core_clk fabric_clk} {
   if {[llength $memories] > 0} {
     summary "all memories" $clock $memories
   }
+}
+
+# Memory clock pins by kind. A pin behind a clock gate counts the gate's delay.
+foreach kind {
+  {node memories fakeram7_2048x39  clk}
+  {head tables   fakeram7_256x32   clk}
+  {queue writes  fakeregfile_64x64 wclk}
+  {queue reads   fakeregfile_64x64 rclk}
+} {
+  lassign $kind first second master pin_name
+  set names {}
+  set gated 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    set name [plain_name [$iterm getName]]
+    dict set arrivals $name [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    lappend names $name
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [driver_of $net] ne "NULL"} {
+      set driver [[driver_of $net] getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        incr gated
+        break
+      }
+      set inputs [signal_inputs $driver]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  if {[llength $names] == 0} {
+    puts "Latency: no $master in the layout"
+    exit 1
+  }
+  set label "$first $second"
+  if {$gated == [llength $names]} {
+    append label ", gated"
+  } elseif {$gated > 0} {
+    append label ", $gated gated"
+  }
+  summary $label core_clk $names
 }
 close $output
