@@ -112,9 +112,10 @@ two-flop synchronizer and ``sxe_reset_sync`` for the reset synchronizers.
 
 The kit's behavioural models of some macros have wrong ports or none, so
 each wrapper's memory has a separate simulation model. A model returns X on
-its read data after a cycle with the enable low, and the register file returns
-X for a read of the address written in the same cycle. The design depends on
-neither.
+its read data after a clock edge with the enable low, and the register file
+returns X for a read of the address written in the same cycle. The design
+depends on neither. Each wrapper clocks its memory through its own clock gates
+(see Clock gating), so a memory sees no edge in a cycle without an access.
 
 Lane count
 ----------
@@ -556,6 +557,13 @@ rules.
 #. A gate serves either flops that reset or unreset storage, never both.
 #. Gates that synthesis infers take the flop's whole load condition as their
    enable. That condition contains the synchronous reset, so they meet rule 1.
+#. Every memory clock pin has a gate of its own in the memory's wrapper,
+   enabled by the access that uses the pin: ``ce_in`` for a head table or a
+   node memory, ``wen_in`` for a queue's write clock and ``ren_in`` for its
+   read clock. The gate's enable is the memory's own, so a memory sees an edge
+   exactly in the cycles in which it is accessed, in reset or out of it. A
+   memory with its enable low does nothing, and every memory output is used
+   only in the cycle after a read, so the gates change no cycle at the ports.
 
 Scan
 ----
@@ -1049,10 +1057,15 @@ and ports pay that delay at SS on their setup paths. The taps part only at the
 trunk's end, so the trunk's long wire is shared by every register, and wire,
 which does not speed up at FF as cells do, adds no skew between the taps.
 
-The SRAM clock pins are taken off the clock net before the tree is built and
-hung afterwards on a buffer of their own, fed from the same net as the nearest
-ungated register leaf. Each memory thus sees about the registers' latency
-without loading their leaf.
+The SRAM clock pins are taken off the clock net before the tree is built,
+together with their clock gates, and hung afterwards on a buffer of their own
+beside their pins, fed from the same net as the nearest ungated register leaf.
+Each gate stands just west of its memory's buffer, so it drives only the
+buffer's input and the buffer drives the 25 fF pin. A queue's write and read
+clocks have a gate and a buffer each. The gate adds about 30 ps at SS, so its
+clock is taken from one or two levels higher in the leaf's tree, whichever
+brings the memory nearest the arrival that its buffer alone would give. Each
+memory thus sees about the registers' latency without loading their leaf.
 
 ``fabric_clk`` also enters on the south edge and feeds a small tree of its own
 at the host logic. Both trees also carry the scan shift clocks.
