@@ -199,7 +199,8 @@ foreach kind {
     }
     set iterm [$inst findITerm $pin_name]
     set name [plain_name [$iterm getName]]
-    dict set arrivals $name [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    set pin [get_pins [$iterm getName]]
+    dict set arrivals $name [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
     lappend names $name
     set net [$iterm getNet]
     while {$net ne "NULL" && [driver_of $net] ne "NULL"} {
