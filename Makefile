@@ -346,6 +346,26 @@ memory-accesses: eco-source
 	done; \
 	test $$failed = 0 && echo "memory-accesses: PASS" || { echo "memory-accesses: FAIL"; exit 1; }
 
+# light-load power
+# The whole workload run, table loading and status reads included, is the light-load figure beside each
+# configuration's windowed one. A copy of each configuration without power.from_ns and to_ns is timed by the
+# power group alone, into $(SIGNOFF_OUT)/NAME_whole, POWER_WHOLE_JOBS of them side by side.
+POWER_WHOLE_DIR := $(BUILD)/power_whole
+POWER_WHOLE_JOBS ?= 4
+
+.PHONY: power-whole
+
+power-whole: layout eco-layout
+	mkdir -p $(POWER_WHOLE_DIR) $(SIGNOFF_OUT)
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(POWER_WHOLE_JOBS) -I CONFIG sh -c \
+	  'out=$$(echo CONFIG | sed "s|signoff/eco/\(.*\)\.toml|\1_eco|; s|signoff/\(.*\)\.toml|\1|"); \
+	   mkdir -p $(POWER_WHOLE_DIR)/$$out; \
+	   grep -v "^\(from_ns\|to_ns\) = " CONFIG > $(POWER_WHOLE_DIR)/$$out/$$(basename CONFIG); \
+	   echo "power-whole: CONFIG over the whole run into $(SIGNOFF_OUT)/$${out}_whole"; \
+	   signoff run $(POWER_WHOLE_DIR)/$$out/$$(basename CONFIG) --only power -j 1 --out $(SIGNOFF_OUT)/$${out}_whole \
+	     > $(SIGNOFF_OUT)/$${out}_whole.log 2>&1; \
+	   result=$$?; grep "^figures\|^SIGNOFF" $(SIGNOFF_OUT)/$${out}_whole.log || echo "power-whole: CONFIG gave no verdict"; exit $$result'
+
 # continuous integration
 ci:
 	@echo "ci: bench, coverage and mutants"
