@@ -607,3 +607,84 @@ corrected as below. The fixes are in the specification's section Speed grades.
      - Sign-off hold in both modes at SS, TT and FF on the recovered layout
        ``hold-5`` (+5.8 ps at FF). A recovery judged in ``func`` at SS alone
        left hold at -30.7 ps at FF in every mode (``runs/hold-recovery.rst``)
+
+Power recovery
+--------------
+
+After release 1.2 the plan for recovering the block's power at both speed
+grades was reviewed against the requirements, the released RTL, scripts and
+records, the memories' Liberty and the sign-off command's rules in the same
+way, before the work started. The plan was corrected as below. The fixes are
+in the specification's sections Clock gating, Clock plan and Power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 32 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A memory clock gate of the project's own cell, ICGx1, gives about
+       190 ps of clock slew into a 25 fF memory pin at TT, can't drive a
+       register file's two clock pins (50 fF against its 46 fF limit) and
+       adds about 90 ps. The flow hangs each memory clock pin on a buffer of
+       its own after the tree, so nothing would buffer behind the gate.
+     - serious
+     - Each memory clock pin has a gate of its own, the queue's write and
+       read clocks apart. The gate stands just west of the memory's own
+       buffer and drives only its input, and the buffer drives the pin. The
+       gate takes its clock one or two levels higher in the tree, so that the
+       memory keeps about the registers' arrival with the gate's delay
+       counted.
+     - Sign-off's clocks and electrical groups at 1.5 GHz on the gated layout
+       (``mem-1``: memory pin slew 20.1 to 20.9 ps at SS, gate outputs 32.0 to
+       35.8 ps), and the memory kinds' arrivals in ``make clock-latency``
+       (``runs/memory-clocks.rst``)
+   * - P2
+     - No configuration set a power window, so sign-off averaged the whole
+       workload run of 12,527 cycles, of which traffic takes about 3,000. The
+       saving of gated memories would come mostly from idle table loading,
+       low-duty registers would be picked by their run-long duty, and the
+       drop would be read at a power below the sustained one.
+     - serious
+     - Each configuration sets ``power.from_ns`` and ``power.to_ns`` to the
+       traffic window at its grade's period, from the first accepted message
+       to one period past the last destination event, derived from a run of
+       the bench and written beside the setting. ``make power-window`` checks
+       the window against a new run and failed on a window that opens late
+       and on one with a long tail. The whole run is reported as the
+       light-load figure (``make power-whole``).
+     - The baseline runs of release 1.2 in the window (``base12w``: 62.9 and
+       67.7 mW of standard-cell power, drop 2.78% and 2.98%), and the power
+       and drop groups of every later run
+   * - P3
+     - The memory models charge a flat 1.345 pJ on every clock edge whatever
+       ``ce_in`` says, and a queue bypasses its memory while it holds a
+       credit. Gating alone removes about 88 mW at 1.4 GHz in the window, over
+       four times a 10% goal on the total, all from the placeholder, while
+       the standard cells draw about 63 mW.
+     - serious
+     - The goal is on standard-cell power in the traffic window (sign-off's
+       total less its macro power), at least 10% below release 1.2's at each
+       grade. Memory power is reported as an estimate against the model, with
+       each memory kind's saving derived from its accesses counted in the
+       window (``make memory-accesses``).
+     - The power figures by group against the windowed baseline
+       (``runs/power-recovery.rst``)
+   * - P4
+     - Hold, Vt and size recovery on the base can spend the slack that the
+       metal-only ECO needs. The edit puts a spare gate in front of existing
+       D pins and splits scan hops onto spare flops, and a metal-only change
+       can't resize or add a cell, so a miss found when the ECO is remade
+       needs a new base.
+     - serious
+     - The recoveries leave alone the fan-in of every D pin that the edit
+       touches and every scan hop that it splits, as the trial mapping names
+       them. The trial mapping is timed again on the recovered base (setup at
+       666 ps, hold at FF in both modes) before the base is accepted, and the
+       ECO is then made again on it, in metal only.
+     - The trial mapping's timing on the recovered base, and sign-off of the
+       ECO revision at both grades (``runs/power-recovery.rst``)

@@ -1034,6 +1034,16 @@ tree builder then builds a tree below each tap. The trees behind the clock
 gates are built first, so that each tap's tree starts a gate early by the
 delay behind it, and gated and free registers of a tap arrive together.
 
+The tree cells are chosen for power, since the tree above the gates toggles in
+every cycle and drew a fifth of the standard-cell power in traffic with the
+branch cell at its leaves. The trees are built from buffers up to BUFx8. Sink
+clusters of at most 24 pins within 60 um are driven by BUFx6f at a slew aim of
+45 ps at SS, against sign-off's limit of 60 ps at TT. The trees behind the
+gates are built from BUFx3 to BUFx6f with a BUFx6f root and are then held as
+built, because the taps' tree builder would otherwise size every buffer behind
+a gate up to BUFx12f to start the gate late. The taps' trees start the gates
+early by the slower gated branches instead (``runs/clock-tree-power.rst``).
+
 The taps differ in their number of pins and in their way from the trunk's
 end, so their mean arrivals spread by up to 70 ps. The tree builder can also
 make one tree wait for another to spare hold buffers (one tap by 43 ps). The
