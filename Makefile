@@ -106,7 +106,7 @@ LAYOUT_SDC := $(FUNC_1500_SDC)
 -include flow/eco.mk
 
 # The layout is redone when the netlist's stamp, the constraints, the layout scripts or settings change.
-LAYOUT_STAMP := $(call stamp,layout,$(FUNC_SDC) $(LAYOUT_SDC) $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG),$(SYNTH_STAMP) $(LAYOUT_WORK) $(LAYOUT_THREADS) $(TOOL_VERSIONS))
+LAYOUT_STAMP := $(call stamp,layout,$(FUNC_SDC) $(LAYOUT_SDC) $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG),$(SYNTH_STAMP) $(LAYOUT_WORK) $(LAYOUT_THREADS) $(LAYOUT_RECOVERY) $(TOOL_VERSIONS))
 
 .PHONY: layout
 

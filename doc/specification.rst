@@ -1125,17 +1125,31 @@ delay and skew at the port registers of each interface and below each tap are
 measured on the routed layout at each corner by ``make clock-latency``, and the
 run record *Core clock tree at 1.5 GHz* lists them before and after this tree.
 
+Recovery after routing
+----------------------
+
+Detailed routing can be followed by three steps of ``make layout``, and the
+final report, parasitics and GDS are then made from the layout that the last
+one leaves (``6_final.*``, copied to ``build/flow/results/final.*``). First
+the ECO's trial mapping names the paths that the recoveries leave alone, then
+hold buffers are recovered, and then SLVT and oversized cells.
+``LAYOUT_RECOVERY`` names the recoveries that run (``hold vt`` for both), and
+``make hold-recovery`` and ``make vt-recovery`` run one of them alone on the
+results of the stage before it. The release 1.3 candidate runs none of them,
+because the ECO remade on the recovered base kept only +9.7 ps of setup at
+666 ps, under the release bar, and the candidate meets its power goal without
+them (run records *Recovery after routing* and *Power recovery*).
+
 Hold buffer recovery
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Hold repair adds its buffers after the clock tree and again after global
 routing, on estimated wires, so part of their delay is not needed once the
 layout is routed. Every hold buffer also lies on a setup path, and a port path
-pays for it at SS. After detailed routing, ``make hold-recovery``
-(``flow/hold_recovery.tcl``) removes a hold buffer, by moving its loads to its
-input net, or downsizes it (BUFx4 to BUFx3 or BUFx2, HB2xp67 to HB1xp67) only
-where every hold check through it keeps a margin of 11 ps in each of these
-scenarios:
+pays for it at SS. After detailed routing, ``flow/hold_recovery.tcl`` removes
+a hold buffer, by moving its loads to its input net, or downsizes it (BUFx4 to
+BUFx3 or BUFx2, HB2xp67 to HB1xp67) only where every hold check through it
+keeps a margin of 11 ps in each of these scenarios:
 
 .. list-table::
    :header-rows: 1
@@ -1159,8 +1173,15 @@ uses the platform's typical Liberty (``TC_NLDM_LIB_FILES``). The memories have
 a typical view only, which every corner uses with the constraints' 10%
 derate, so hold at the memory pins is an estimate. Hold does not depend on the
 core period, so the 1.4 GHz constraints give the same hold checks. The
-recovery runs before any Vt swap, because a swap changes the delays that it
-has judged.
+recovery runs before the Vt and size recovery, because a swap changes the
+delays that it has judged.
+
+Every hold buffer is LVT or one of the kit's hold cells (HB1xp67, HB2xp67) in
+LVT. Hold repair picks these itself: with a 30 ps margin on the placed base it
+added 21,818 buffers, all of them BUFx2 and BUFx4 in LVT, with the SLVT buffers
+free to use. The recovery only downsizes within LVT, and it stops if the
+routed layout carries an SLVT hold buffer, so a change in the repair's choice
+is seen.
 
 The margin is the flow's hold repair margin (``HOLD_SLACK_MARGIN``, 5 ps) plus
 6 ps for the difference between the flow's hold figures and sign-off's.
@@ -1174,8 +1195,8 @@ is done by the time the recovery runs. A buffer is kept when its driver's hold
 slack would fall below the margin, or below where it stood, and when the
 driver's setup slack would fall below the flow's setup margin
 (``SETUP_SLACK_MARGIN``, 10 ps). A downsized buffer must also keep the setup
-slack through it. Buffers at a port, and buffers that feed a cell the flow
-holds fixed, are kept.
+slack through it. Buffers at a port, buffers that feed a cell the flow holds
+fixed and buffers that the ECO guard names are kept.
 
 The port budgets count from the register nearest the mean clock arrival at each
 corner, so the recovery times one corner at a time, FF first. The FF pass
@@ -1188,8 +1209,74 @@ the extracted layout and only put buffers back. An endpoint under the margin
 whose path holds no changed buffer or net has only been moved by the wires
 beside it, so it is listed, and the stage stops on a router violation, an
 unrouted net or a hold miss. The counts and the slack of every scenario before
-and after are in the run record *Hold buffer recovery*.
+and after are in the run records *Hold buffer recovery* and *Recovery after
+routing*.
 
+Vt and size recovery
+~~~~~~~~~~~~~~~~~~~~
+
+After the hold recovery, ``flow/vt_size_recovery.tcl`` returns SLVT cells to
+their LVT twins and gives oversized cells a weaker size of their own kind, no
+wider than the cell, where every setup path through the cell keeps 16 ps at SS
+in each of the hold recovery's three scenarios, at the 1.5 GHz period of 666
+ps. The margin is the release bar of +10 ps at 666 ps at sign-off plus the
+same 6 ps for the difference between the flow's extraction and sign-off's as
+in the hold margin. ``scan_en`` is free in one of the scenarios, because the
+scan enable tree's slews and paths show only there. LVT and SLVT stay the only
+flavours. Only combinational logic off the clock network is changed, so
+registers, clock gates, hold buffers, spares, cells that the flow holds fixed
+and cells that the ECO guard names keep their masters. A changed cell keeps
+its output nets' slews 10% under the Liberty limit of 320 ps, or under where
+they stood. The cells with the most setup slack are taken first.
+
+Paths from input ports and to output ports keep 40 ps instead. Their budgets
+count from the register nearest the mean clock arrival, and that register is
+picked again by every timing run, among registers whose late arrivals differ
+by several picoseconds. On the reset port's path (``core_rst_n`` to
+``u_core_reset_sync.release_meta``) the flow read +34.0 ps where sign-off read
++18.7 ps on the same layout, and sign-off read +9.7 ps on the ECO made from it,
+whose wires moved the pick again (runs ``vt-3`` and ``eco-spares-6``).
+
+An LVT twin has the same footprint and pins as its SLVT cell, and only the
+threshold implant differs, so a swap leaves every wire valid. A weaker cell
+keeps its origin and its nets are routed again incrementally, as in the hold
+recovery, and the freed sites are filled at the end. Both changes lower the
+input capacitance that the cell's drivers see, which can only speed up their
+other paths, so setup needs no check at the drivers. Hold can lose a little
+there instead. Before any change, a pass at FF and one at TT record every hold
+endpoint within 5 ps of the hold margin and the nets of its worst path, and no
+cell on those nets is changed. After the changes the SS pass checks every
+setup endpoint on the extracted wires, and the FF and TT passes every hold
+endpoint. An endpoint under its margin, or under where it stood, gets back the
+original master of every changed cell on its worst path or loading a net of
+that path, and the route and check repeat until none is given back. An
+endpoint whose path holds no changed cell has been moved by wires that the
+router took up around the changed nets. It is listed, and only a miss stops
+the stage. The share of SLVT cells (``scripts/vt_share.tcl``) and the cells
+swapped and downsized are in the run record *Recovery after routing*.
+
+ECO guard
+~~~~~~~~~
+
+The metal-only ECO puts a spare gate in front of existing D pins and splits
+scan hops onto spare flops, and it can neither resize nor add a cell, so a
+recovery that spent the slack of those paths would need a new base. The ECO's
+trial mapping (``make eco-trial``) therefore runs the edit through
+``scripts/eco_guard_list.tcl``, which lists in ``eco_guard.txt`` every input
+pin of a base cell that the edit moves to another net, every scan hop that new
+flops split (by its two ends) and every base output that a new gate reads. The
+base flow runs this mapping on the layout after its clock tree. Both
+recoveries read the listing and leave alone every cell in the fan-in of each
+listed pin, of each split hop's far end and of each read output, back to the
+registers, ports and memories that start it, those registers included. A
+listing that moves no D pin or splits no hop stops the trial.
+
+``make eco-trial-timing`` maps the edit again on the routed base before the
+recoveries (``5_route.odb``) and on the recovered one (``6_final.odb``), and
+times the edit's endpoints (the listed pins and the new flops' D and SI) on
+the global router's estimate after the edit: setup at SS in ``func`` at 666
+ps and hold at FF in ``func`` and ``shift``. The ECO is then remade on the
+recovered base in metal only (``make eco-layout``).
 
 Halted-series ECO provisions
 ============================

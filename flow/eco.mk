@@ -66,16 +66,24 @@ eco-layout-run:
 	  $(ECO_LAYOUT_FINAL)/
 	@head -n 2 $(ECO_LAYOUT_REPORTS)/eco_cells.txt
 
-# Map the edit onto the spares of the base after its clock tree, before anything is routed
+# Map the edit onto the spares of the base after its clock tree, before anything is routed. The edit runs through
+# scripts/eco_guard_list.tcl, which lists the base's pins, scan hops and outputs that it changes, for the
+# recoveries after routing to leave alone.
 ECO_TRIAL_WORK ?= $(CURDIR)/$(BUILD)/eco/trial
-.PHONY: eco-trial
+ECO_TRIAL_GUARD = $(ECO_TRIAL_WORK)/results/asap7/margilan_sxe/eco/eco_guard.txt
+.PHONY: eco-trial eco-trial-run
 
 eco-trial: cts
+	$(MAKE) --no-print-directory eco-trial-run
+
+eco-trial-run:
 	rm -rf $(ECO_TRIAL_WORK)
 	mkdir -p $(ECO_TRIAL_WORK)/results/asap7/margilan_sxe/eco
 	$(ECO_LAYOUT_MAKE) WORK_HOME=$(ECO_TRIAL_WORK) ECO_LAYOUT_BASE=$(ECO_LAYOUT_BASE) ECO_BASE_STAGE=4_cts \
-	  ECO_EDIT=$(ECO_EDIT) ECO_PLACES=$(ECO_PLACES) RUN_SCRIPT=$(LAYOUT_SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=eco_trial run
+	  ECO_EDIT=$(CURDIR)/scripts/eco_guard_list.tcl ECO_GUARD_EDIT=$(ECO_EDIT) ECO_GUARD_LIST=$(ECO_TRIAL_GUARD) \
+	  ECO_PLACES=$(ECO_PLACES) RUN_SCRIPT=$(LAYOUT_SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=eco_trial run
 	cat $(ECO_TRIAL_WORK)/reports/asap7/margilan_sxe/eco/eco_trial.txt
+	test -s $(ECO_TRIAL_GUARD)
 
 # Hold the ECO layout to the flow's own gates, as the base
 .PHONY: eco-layout-gate eco-layout-equiv eco-own-checks

@@ -23,12 +23,19 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v \
   -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
+# Constraints of the modes that the recoveries after routing time
+HOLD_FUNC_SDC ?= $(LAYOUT_SDC)
+HOLD_SHIFT_SDC ?= $(CURDIR)/constraints/margilan_sxe_shift.sdc
+
 # Bring in a new netlist and drop every stage built from the old one, also
-# when the layout scripts or settings change
+# when the layout scripts or settings change. The recoveries read the ECO's
+# edit through its trial mapping, so the edit and its procedures count too.
 LAYOUT_STAGE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,odb_procs.tcl floorplan.tcl scan_swap.tcl \
   macros.tcl lane_regions.tcl pdn.tcl scan_stitch.tcl pins.tcl scan_enable.tcl place_repair.tcl clock.tcl \
   clock_trunk.tcl clock_balance.tcl clock_repair.tcl scan_reorder.tcl global_route.tcl route_repair.tcl \
-  final.tcl spares.tcl eco_places.tcl)
+  final.tcl spares.tcl eco_places.tcl eco_procs.tcl eco_stage.tcl eco_halted.tcl recovery_procs.tcl \
+  hold_recovery.tcl vt_size_recovery.tcl) \
+  $(abspath $(LAYOUT_SCRIPTS)/../scripts/eco_guard_list.tcl) $(abspath $(HOLD_SHIFT_SDC))
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(dir $(LAYOUT_SDC))margilan_sxe_func.sdc $(LAYOUT_STAGE_SCRIPTS) $(LAYOUT_CONFIG)
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/*.odb $(LAYOUT_RESULTS)/*.def $(LAYOUT_RESULTS)/*.sdc
@@ -61,11 +68,54 @@ route: cts
 	$(LAYOUT_MAKE) route
 	$(call layout_def,5_route)
 
+# After detailed routing, the trial mapping of the ECO names the paths that
+# the recoveries leave alone, hold buffers are recovered, and then SLVT cells
+# and oversized cells. LAYOUT_RECOVERY names the recoveries that run, in that
+# order. The last one's layout gets the final report, parasitics and GDS.
+# The release 1.3 candidate leaves them out (LAYOUT_RECOVERY empty), since the
+# Vt and size recovery left the remade ECO under its setup bar at 666 ps.
+LAYOUT_RECOVERY ?=
+HOLD_INPUT = $(LAYOUT_RESULTS)/5_route.odb
+HOLD_OUTPUT = $(LAYOUT_RESULTS)/5_4_hold.odb
+VT_INPUT = $(if $(filter hold,$(LAYOUT_RECOVERY)),$(HOLD_OUTPUT),$(HOLD_INPUT))
+VT_OUTPUT = $(LAYOUT_RESULTS)/5_5_vt.odb
+RECOVERED = $(if $(filter vt,$(LAYOUT_RECOVERY)),$(VT_OUTPUT),$(VT_INPUT))
+
+.PHONY: eco-guard layout-finish
+
 layout-run: route
+ifneq ($(strip $(LAYOUT_RECOVERY)),)
+	$(MAKE) --no-print-directory eco-guard
+	for recovery in $(LAYOUT_RECOVERY); do \
+	  $(MAKE) --no-print-directory $$recovery-recovery LAYOUT_RECOVERY="$(LAYOUT_RECOVERY)" || exit 1; \
+	done
+	$(MAKE) --no-print-directory layout-finish LAYOUT_RECOVERY="$(LAYOUT_RECOVERY)"
+else
 	$(LAYOUT_MAKE) finish
 	for view in def gds v sdc; do \
 	  cp $(LAYOUT_RESULTS)/6_final.$$view $(LAYOUT_WORK)/results/final.$$view; \
 	done
+endif
+
+layout-finish:
+	@echo "layout: final report, parasitics and GDS of $(notdir $(RECOVERED))"
+	test -s $(RECOVERED)
+	cp $(RECOVERED) $(LAYOUT_RESULTS)/6_1_fill.odb
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc
+	$(LAYOUT_MAKE) do-6_report
+	cp $(LAYOUT_RESULTS)/6_1_fill.sdc $(LAYOUT_RESULTS)/6_final.sdc
+	$(LAYOUT_MAKE) do-gds
+	for view in def gds v sdc; do \
+	  cp $(LAYOUT_RESULTS)/6_final.$$view $(LAYOUT_WORK)/results/final.$$view; \
+	done
+
+# List the base's pins, scan hops and outputs that the ECO's edit changes, from
+# its trial mapping on the base after the clock tree
+ECO_GUARD_LIST ?= $(LAYOUT_RESULTS)/eco_guard.txt
+eco-guard:
+	rm -f $(ECO_GUARD_LIST)
+	$(MAKE) --no-print-directory eco-trial-run
+	cp $(ECO_TRIAL_GUARD) $(ECO_GUARD_LIST)
 
 # Draw a layout, its estimated congestion, its cell density and its spares
 LAYOUT_PICTURE_DEF ?= $(LAYOUT_RESULTS)/3_place.def
@@ -113,57 +163,81 @@ timing-classes:
 	  | grep '^Paths\|worst\|tns\|VIOLATED\|^max'
 	python3 scripts/timing_classes.py $(PATHS_JSON) --show 3
 
-# Hold buffer recovery on the routed layout, in a flow variant of its own,
-# one pass for each corner, the first of which makes the changes
-HOLD_WORK ?= $(CURDIR)/$(BUILD)/hold/flow
-HOLD_BASE ?= $(LAYOUT_RESULTS)
-HOLD_RESULTS = $(HOLD_WORK)/results/asap7/margilan_sxe/hold
-HOLD_REPORTS = $(HOLD_WORK)/reports/asap7/margilan_sxe/hold
-HOLD_LOGS = $(HOLD_WORK)/logs/asap7/margilan_sxe/hold
-HOLD_FINAL = $(HOLD_WORK)/results
-HOLD_FUNC_SDC ?= $(LAYOUT_SDC)
-HOLD_SHIFT_SDC ?= $(CURDIR)/constraints/margilan_sxe_shift.sdc
+# Hold buffer recovery on the routed layout, one pass for each corner, the
+# first of which makes the changes
 HOLD_MARGIN_PS ?= 11
 HOLD_MODES ?= func free shift
 HOLD_CORNERS ?= ff tt ss
 
-HOLD_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LAYOUT_CONFIG) \
-  WORK_HOME=$(HOLD_WORK) \
-  FLOW_VARIANT=hold \
-  SPARE_LISTING=$(HOLD_RESULTS)/spares.txt \
-  OPENROAD_EXE=$(LAYOUT_EXE) \
-  NUM_CORES=$(LAYOUT_THREADS) \
-  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
-  SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+RECOVERY_MAKE = $(LAYOUT_MAKE) \
   HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
   HOLD_FUNC_SDC=$(abspath $(HOLD_FUNC_SDC)) \
-  HOLD_SHIFT_SDC=$(abspath $(HOLD_SHIFT_SDC))
+  HOLD_SHIFT_SDC=$(abspath $(HOLD_SHIFT_SDC)) \
+  ECO_GUARD_LIST=$(abspath $(ECO_GUARD_LIST))
 
-.PHONY: hold-recovery hold-scenarios
+.PHONY: hold-recovery vt-recovery hold-scenarios
 
 hold-recovery:
-	@test -f $(HOLD_BASE)/6_final.odb || { echo "hold-recovery: FAIL, no routed layout in $(HOLD_BASE)"; exit 1; }
-	rm -rf $(HOLD_RESULTS) $(HOLD_REPORTS) $(HOLD_LOGS) $(HOLD_FINAL)/final.*
-	mkdir -p $(HOLD_RESULTS)
-	cp $(HOLD_BASE)/spares.txt $(HOLD_RESULTS)/spares.txt
+	@test -f $(HOLD_INPUT) || { echo "hold-recovery: FAIL, no routed layout at $(HOLD_INPUT)"; exit 1; }
+	rm -f $(HOLD_OUTPUT) $(LAYOUT_RESULTS)/hold_* $(LAYOUT_REPORTS)/hold_*
 	pass=0; for corner in $(HOLD_CORNERS); do \
 	  pass=$$((pass + 1)); \
-	  $(HOLD_MAKE) HOLD_BASE=$(abspath $(HOLD_BASE)) HOLD_MODES="$(HOLD_MODES)" HOLD_CORNER=$$corner \
-	    HOLD_PASS=$$pass HOLD_PASSES=$(words $(HOLD_CORNERS)) \
-	    RUN_SCRIPT=$(LAYOUT_SCRIPTS)/hold_recovery.tcl RUN_LOG_NAME_STEM=6_0_hold_$$corner run || exit 1; \
+	  $(RECOVERY_MAKE) HOLD_INPUT=$(HOLD_INPUT) HOLD_OUTPUT=$(HOLD_OUTPUT) HOLD_MODES="$(HOLD_MODES)" \
+	    HOLD_CORNER=$$corner HOLD_PASS=$$pass HOLD_PASSES=$(words $(HOLD_CORNERS)) \
+	    RUN_SCRIPT=$(LAYOUT_SCRIPTS)/hold_recovery.tcl RUN_LOG_NAME_STEM=5_4_hold_$$corner run || exit 1; \
 	done
-	test -s $(HOLD_RESULTS)/6_1_fill.odb
-	cp $(HOLD_BASE)/6_final.sdc $(HOLD_RESULTS)/6_1_fill.sdc
-	@echo "hold-recovery: final report, parasitics and GDS"
-	$(HOLD_MAKE) do-6_report
-	cp $(HOLD_RESULTS)/6_1_fill.sdc $(HOLD_RESULTS)/6_final.sdc
-	$(HOLD_MAKE) do-gds
-	for view in def gds v sdc spef; do \
-	  cp $(HOLD_RESULTS)/6_final.$$view $(HOLD_FINAL)/final.$$view; \
+	test -s $(HOLD_OUTPUT)
+	rm -f $(LAYOUT_RESULTS)/hold_pass.odb $(LAYOUT_RESULTS)/hold_recovery.spef
+	cat $(LAYOUT_REPORTS)/hold_recovery.txt
+
+# Vt and size recovery on the layout that the hold recovery left. Hold is
+# recorded at FF and TT first, setup is judged at SS in the first pass, and
+# hold at FF and TT in the others. The setup margin is the release's 10 ps at
+# sign-off and 6 ps for the difference between the flow's extraction and
+# sign-off's, as in the hold margin. Paths from input ports and to output
+# ports keep 40 ps, since the register that their budgets count from is not
+# the same in the flow and at sign-off, nor before and after the ECO.
+VT_SETUP_MARGIN_PS ?= 16
+VT_PORT_MARGIN_PS ?= 40
+VT_CORNERS ?= ss ff tt
+VT_MAKE = $(RECOVERY_MAKE) VT_INPUT=$(VT_INPUT) VT_OUTPUT=$(VT_OUTPUT) VT_SETUP_MARGIN_PS=$(VT_SETUP_MARGIN_PS) \
+  VT_PORT_MARGIN_PS=$(VT_PORT_MARGIN_PS) VT_PASSES=$(words $(VT_CORNERS)) \
+  RUN_SCRIPT=$(LAYOUT_SCRIPTS)/vt_size_recovery.tcl
+
+vt-recovery:
+	@test -f $(VT_INPUT) || { echo "vt-recovery: FAIL, no layout at $(VT_INPUT)"; exit 1; }
+	rm -f $(VT_OUTPUT) $(LAYOUT_RESULTS)/vt_* $(LAYOUT_REPORTS)/vt_*
+	for corner in $(filter-out ss,$(VT_CORNERS)); do \
+	  $(VT_MAKE) VT_RECORD=1 VT_CORNER=$$corner VT_PASS=0 RUN_LOG_NAME_STEM=5_5_vt_record_$$corner run || exit 1; \
 	done
-	$(MAKE) --no-print-directory hold-scenarios SCENARIO_RESULTS=$(HOLD_RESULTS) SCENARIO_OUT=$(HOLD_REPORTS)/hold_scenarios.txt
-	cat $(HOLD_REPORTS)/hold_recovery.txt
+	pass=0; for corner in $(VT_CORNERS); do \
+	  pass=$$((pass + 1)); \
+	  $(VT_MAKE) VT_RECORD=0 VT_CORNER=$$corner VT_PASS=$$pass RUN_LOG_NAME_STEM=5_5_vt_$$corner run || exit 1; \
+	done
+	test -s $(VT_OUTPUT)
+	rm -f $(LAYOUT_RESULTS)/vt_pass.odb $(LAYOUT_RESULTS)/vt_recovery.spef
+	cat $(LAYOUT_REPORTS)/vt_recovery.txt
+
+# Time the ECO's trial mapping on the routed base before and after the
+# recoveries, setup at SS in the functional mode and hold at FF in the
+# functional and shift modes
+TRIAL_TIMING_LAYOUTS ?= $(HOLD_INPUT) $(LAYOUT_RESULTS)/6_final.odb
+TRIAL_TIMING_OUT ?= $(LAYOUT_REPORTS)/eco_trial_timing.txt
+
+.PHONY: eco-trial-timing
+
+eco-trial-timing:
+	rm -f $(TRIAL_TIMING_OUT) $(TRIAL_TIMING_OUT:.txt=_summary.txt)
+	for layout in $(TRIAL_TIMING_LAYOUTS); do \
+	  for scene in ss:func ff:func,shift; do \
+	    $(RECOVERY_MAKE) TRIAL_LAYOUT=$$layout TRIAL_CORNER=$${scene%%:*} TRIAL_MODES="$$(echo $${scene#*:} | tr , ' ')" \
+	      TRIAL_OUT=$(abspath $(TRIAL_TIMING_OUT)) TRIAL_SUMMARY=$(abspath $(TRIAL_TIMING_OUT:.txt=_summary.txt)) \
+	      ECO_LAYOUT_BASE=$(ECO_LAYOUT_BASE) ECO_EDIT=$(ECO_EDIT) ECO_PLACES=$(ECO_PLACES) \
+	      RUN_SCRIPT=$(abspath $(LAYOUT_SCRIPTS)/../scripts/eco_trial_timing.tcl) \
+	      RUN_LOG_NAME_STEM=eco_trial_timing_$${scene%%:*} run > /dev/null || exit 1; \
+	  done; \
+	done
+	cat $(TRIAL_TIMING_OUT:.txt=_summary.txt)
 
 # Time a routed layout in each mode at each corner, one session each
 SCENARIO_RESULTS ?= $(LAYOUT_RESULTS)
@@ -173,7 +247,7 @@ hold-scenarios:
 	for corner in $(HOLD_CORNERS); do \
 	  case $$corner in ss) library=WC;; tt) library=TC;; ff) library=BC;; *) exit 1;; esac; \
 	  for mode in $(HOLD_MODES); do \
-	    $(HOLD_MAKE) CORNER=$$library SCENARIO_ODB=$(SCENARIO_RESULTS)/6_final.odb \
+	    $(LAYOUT_MAKE) CORNER=$$library SCENARIO_ODB=$(SCENARIO_RESULTS)/6_final.odb \
 	      SCENARIO_SPEF=$(SCENARIO_RESULTS)/6_final.spef SCENARIO_MODE=$$mode SCENARIO_CORNER=$$corner \
 	      SCENARIO_MARGIN_PS=$(HOLD_MARGIN_PS) SCENARIO_FUNC_SDC=$(abspath $(HOLD_FUNC_SDC)) \
 	      SCENARIO_SHIFT_SDC=$(abspath $(HOLD_SHIFT_SDC)) SCENARIO_OUT=$(abspath $(SCENARIO_OUT)) \

@@ -1,6 +1,7 @@
 # Hold buffer recovery after routing
 
 source [file join [file dirname [info script]] odb_procs.tcl]
+source [file join [file dirname [info script]] recovery_procs.tcl]
 
 # Read one corner's libraries and the layout of the last pass. The port
 # budgets count from the register nearest the mean clock arrival, which
@@ -25,17 +26,40 @@ set libraries [concat $::env([dict get $corner_libraries $corner]) $::env(ADDITI
 foreach library $libraries {
   read_liberty $library
 }
+set parasitics $::env(RESULTS_DIR)/hold_recovery.spef
 if {$pass == 1} {
-  set layout $::env(HOLD_BASE)/6_final.odb
-  set parasitics $::env(HOLD_BASE)/6_final.spef
+  set layout $::env(HOLD_INPUT)
+  read_db $layout
+
+  # Count the hold buffers by flavour. Hold repair must use LVT buffers or
+  # the kit's hold cells, so an SLVT one stops the stage.
+  set flavours {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> flavour
+      dict lappend flavours $flavour [plain_name $inst]
+    }
+  }
+  puts "Hold: hold buffers by flavour: [join [lmap {flavour names} $flavours {format "%s %d" $flavour [llength $names]}] {, }]"
+  if {[dict exists $flavours SL]} {
+    set names [dict get $flavours SL]
+    utl::error FLW 997 "Hold: [llength $names] hold buffers are SLVT, such as [lindex $names 0]"
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $parasitics
 } else {
   set layout $::env(RESULTS_DIR)/hold_pass.odb
-  set parasitics $::env(RESULTS_DIR)/hold_recovery.spef
+  read_db $layout
 }
-read_db $layout
 read_spef -name routed $parasitics
 set block [ord::get_db_block]
 puts "Hold: pass $pass at $corner in [join $modes {, }] on [file normalize $layout], margin $margin ps"
+
+# Guard the paths that the ECO's trial mapping changes
+read_eco_guard $::env(ECO_GUARD_LIST)
+if {$pass == 1} {
+  write_guarded $::env(RESULTS_DIR)/hold_guarded.txt
+}
 
 # Make one scene for each mode
 set ::clock_tree_built 1
@@ -46,26 +70,7 @@ foreach mode $modes {
   lappend scenes ${mode}_$corner
 }
 
-# Read each mode's constraints. The free mode is the functional one with
-# scan_en left free, as the flow's hold repair sees it.
-proc read_constraints {} {
-  foreach mode $::modes {
-    if {$mode eq "shift"} {
-      read_sdc -mode shift $::env(HOLD_SHIFT_SDC)
-    } else {
-      read_sdc -mode $mode $::env(HOLD_FUNC_SDC)
-    }
-    if {$mode eq "free"} {
-      set_mode free
-      unset_case_analysis [get_ports scan_en]
-    }
-  }
-}
 read_constraints
-
-proc pin_of {iterm} {
-  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
 
 # Worst hold slack through a pin over every scene, or in one
 proc hold_through {pin {scene ""}} {
@@ -239,6 +244,10 @@ if {$pass == 1} {
     set output [[$inst findITerm Y] getNet]
     if {[$inst isDoNotTouch] || [is_listed_spare $inst]} {
       dict set kept $name [list held {}]
+      continue
+    }
+    if {[is_guarded $inst]} {
+      dict set kept $name [list "ECO guard" {}]
       continue
     }
     if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] > 0 || [llength [$output getBTerms]] > 0} {
@@ -556,10 +565,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_spares "hold recovery"
+check_guarded $::env(RESULTS_DIR)/hold_guarded.txt "hold recovery"
 set summary [open $::env(REPORTS_DIR)/hold_recovery.txt a]
 foreach channel [list stdout $summary] {
   puts $channel "Hold buffers: $count_before before, [expr {$count_before - [dict size $removed]}] after,\
     [dict size $removed] removed, [dict size $downsized] downsized"
 }
 close $summary
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(HOLD_OUTPUT)
