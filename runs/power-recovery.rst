@@ -28,10 +28,12 @@ Base revision, mW                    1.4 GHz,     1.4 GHz,     1.5 GHz,     1.5 
 Total                                230.86       199.52       247.67       213.11
 Macros (model)                       167.95       167.73       179.93       179.69
 Standard cells                       62.91        31.79        67.74        33.42
-Internal, switching, leakage         38.77,       20.69,       41.69,       21.79,
-(standard cells)                     23.84, 0.29  10.77, 0.33  25.75, 0.30  11.30, 0.33
-Clock, sequential, combinational     21.34,       16.25,       22.88,       17.30,
-                                     21.63, 19.95 9.94, 5.61   23.28, 21.57 10.40, 5.72
+Internal, standard cells             38.77        20.69        41.69        21.79
+Switching, standard cells            23.84        10.77        25.75        11.30
+Leakage, standard cells              0.29         0.33         0.30         0.33
+Clock group                          21.34        16.25        22.88        17.30
+Sequential group                     21.63        9.94         23.28        10.40
+Combinational group                  19.95        5.61         21.57        5.72
 Static drop, worse rail              2.78%        2.68%        2.98%        2.86%
 ===================================  ===========  ===========  ===========  ===========
 
@@ -78,14 +80,14 @@ access, the model's clock charge in the window falls as below (edges times two
 times 1.345 pJ, since the model charges each rise and each fall). These are
 estimates against the placeholder models.
 
-=====================  ==============  ==============
-Memory clock charge    1.4 GHz, mW     1.5 GHz, mW
-=====================  ==============  ==============
-Head tables            30.14 to 2.00   32.31 to 2.19
-Node memories          30.14 to 29.93  32.31 to 32.08
-Queue memories         60.28 to 0      64.63 to 0
-All memories           120.57 to 31.93 129.25 to 34.27
-=====================  ==============  ==============
+=====================  ================  ================
+Memory clock charge    1.4 GHz, mW       1.5 GHz, mW
+=====================  ================  ================
+Head tables            30.14 to 2.00     32.31 to 2.19
+Node memories          30.14 to 29.93    32.31 to 32.08
+Queue memories         60.28 to 0        64.63 to 0
+All memories           120.57 to 31.93   129.25 to 34.27
+=====================  ================  ================
 
 Levers, each alone
 ------------------

@@ -464,6 +464,51 @@ run. Area is the standard-cell area without fill.
      - as grade-6
      - 0
      - 16,963, 16,963
+   * - base12w
+     - eb2a674
+     - release 1.2's layouts, power and drop in the traffic window
+     - as release-1.2
+     - 0
+     - as release-1.2
+     - as grade-6
+     - not run
+     - 16,963, 16,963
+   * - exp-I
+     - 2d0f1a4
+     - base GDS, sign-off slack, clocks and power at 666 ps
+     - +54.9 at 666 ps
+     - 0
+     - +4.7
+     - not recorded
+     - not run
+     - not recorded
+   * - mem-1
+     - 7fdf3cb on its own branch
+     - base GDS, sign-off slack, clocks, electrical and power at 666 ps
+     - +24.4 at 666 ps
+     - 0
+     - +2.7
+     - not recorded
+     - not run
+     - not recorded
+   * - hold-6, vt-3
+     - c2fc877 (release 1.2's tree)
+     - base GDS, sign-off slack and power at 666 ps
+     - +29.3, +15.5 at 666 ps
+     - 0
+     - +4.2, +3.3
+     - not recorded
+     - not run
+     - not recorded
+   * - tm, rec4
+     - fd349fa
+     - both GDS, sign-off slack, power, drop, routing and record at 666 ps
+     - +28.8, +27.9 at 666 ps
+     - 0
+     - +4.9, -4.7
+     - not recorded
+     - not run
+     - 16,617, 16,617
 
 The records give the cause and fix of each step.
 
@@ -530,6 +575,14 @@ release-1.1-1500  ``runs/release-1.2.rst``: the release 1.1 layouts timed,
 release-1.2       ``runs/release-1.2.rst``: the release run of both revisions at
                   both grades under the release bars, SIGNOFF PASS, own checks and
                   hand-off
+base12w           ``runs/power-recovery.rst``: the power baseline of release 1.2
+                  in the traffic window of each grade
+exp-A to K        ``runs/clock-tree-power.rst``: the clock tree's cells for power
+mem-base, mem-1   ``runs/memory-clocks.rst``: a clock gate on each memory clock pin
+hold-6, vt-1      ``runs/recovery-after-routing.rst``: hold, Vt and size recovery
+to 5              after routing with the ECO guard
+tm, rec4          ``runs/power-recovery.rst``: the release 1.3 candidate, its
+                  record and the remade ECO's hold miss
 ================  ================================================================
 
 Releases
