@@ -90,7 +90,7 @@ eco-trial-run:
 
 eco-layout-gate: eco-layout
 	for grade in $(GATE_GRADES); do \
-	  $(ECO_LAYOUT_MAKE) GATE_PENDING=$(CURDIR)/$(OPEN_LIST) GATE_SDC=$(CURDIR)/$${grade#*:} GATE_GRADE=$${grade%%:*} \
+	  $(ECO_LAYOUT_MAKE) GATE_PENDING=$(CURDIR)/$(OPEN_LIST) GATE_SDC=$(CURDIR)/$${grade#*:} GATE_GRADE=$${grade%%:*} GATE_REVISION=_eco \
 	    RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=gate$${grade%%:*} run || exit 1; \
 	done
 

@@ -104,8 +104,10 @@ foreach corner [sta::corners] {
   read_spef -corner [$corner name] $::env(RESULTS_DIR)/6_final.spef
 }
 set period [format %.0f [get_property [get_clocks core_clk] period]]
+# Slack keys name the grade and, for the ECO revision, the revision
+set revision [expr {[info exists ::env(GATE_REVISION)] ? $::env(GATE_REVISION) : ""}]
 foreach {check key} {max flow_setup_slack min flow_hold_slack} {
-  append key $::env(GATE_GRADE)
+  append key $::env(GATE_GRADE) $revision
   tee -quiet -variable slack_log "report_worst_slack -$check -digits 1"
   if {![regexp "worst slack $check (\\S+)" $slack_log -> slack]} {
     verdict slack_$check 0 "no worst slack in the report"
