@@ -1135,10 +1135,11 @@ the ECO's trial mapping names the paths that the recoveries leave alone, then
 hold buffers are recovered, and then SLVT and oversized cells.
 ``LAYOUT_RECOVERY`` names the recoveries that run (``hold vt`` for both), and
 ``make hold-recovery`` and ``make vt-recovery`` run one of them alone on the
-results of the stage before it. The release 1.3 candidate runs none of them,
-because the ECO remade on the recovered base kept only +9.7 ps of setup at
-666 ps, under the release bar, and the candidate meets its power goal without
-them (run records *Recovery after routing* and *Power recovery*).
+results of the stage before it. The release 1.3 candidate runs none of them:
+it meets its power goal without them, they were measured on release 1.2's
+clock tree only, and the ECO remade on the recovered base kept +12.7 ps of
+setup at 666 ps, close to the release bar (run records *Recovery after
+routing* and *Power recovery*).
 
 Hold buffer recovery
 ~~~~~~~~~~~~~~~~~~~~

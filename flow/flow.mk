@@ -72,8 +72,8 @@ route: cts
 # the recoveries leave alone, hold buffers are recovered, and then SLVT cells
 # and oversized cells. LAYOUT_RECOVERY names the recoveries that run, in that
 # order. The last one's layout gets the final report, parasitics and GDS.
-# The release 1.3 candidate leaves them out (LAYOUT_RECOVERY empty), since the
-# Vt and size recovery left the remade ECO under its setup bar at 666 ps.
+# The release 1.3 candidate leaves them out (LAYOUT_RECOVERY empty). They were
+# measured on release 1.2's clock tree only.
 LAYOUT_RECOVERY ?=
 HOLD_INPUT = $(LAYOUT_RESULTS)/5_route.odb
 HOLD_OUTPUT = $(LAYOUT_RESULTS)/5_4_hold.odb

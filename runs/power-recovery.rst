@@ -102,8 +102,8 @@ Run and lever                               Standard      Change     Setup at  H
 ``base12w``, release 1.2                    67.74                    +13.5 ps  +4.2 ps
 ``exp-I``, clock tree cells                 62.21         -8.2%      +54.9 ps  +4.7 ps
 ``mem-1``, memory clock gates               67.0          -1.1%      +24.4 ps  +2.7 ps
-``h4-hold``, hold buffer recovery           67.21         -0.8%      +29.3 ps  +4.2 ps
-``h4-vt``, hold, then Vt and size recovery  66.43         -1.9%      +15.5 ps  +3.3 ps
+``hold-6``, hold buffer recovery            67.21         -0.8%      +29.3 ps  +4.2 ps
+``vt-5``, hold, then Vt and size recovery   66.42         -1.9%      +18.9 ps  +3.1 ps
 ==========================================  ============  =========  ========  ==========
 
 * Clock tree (``runs/clock-tree-power.rst``). The tree above the gates fell
@@ -124,10 +124,10 @@ Run and lever                               Standard      Change     Setup at  H
   hops, as the trial mapping names them.
 * Vt and size recovery. After the hold recovery, SLVT cells were returned to
   LVT and oversized cells downsized where every setup path through them
-  keeps a margin at SS at 666 ps: 7,393 cells swapped and 3,777 downsized,
-  and the SLVT share fell to 9.3%. It spent 14 ps of setup on the base, and
-  the ECO made again on that base kept only +9.7 ps at 666 ps, under the
-  release bar of +10 ps.
+  keeps 16 ps at SS at 666 ps (40 ps on port paths): 7,541 cells swapped and
+  3,805 downsized, and the SLVT share fell to 9.0%. It spent 10 ps of setup
+  on the base and 1.1 ps of hold at FF, and the ECO made again on that base
+  kept +12.7 ps of setup at 666 ps (``runs/recovery-after-routing.rst``).
 
 Combined layout
 ---------------
@@ -178,10 +178,11 @@ a neighbour on the same leaf. Release 1.3 waits for that fix.
 Not in the candidate
 --------------------
 
-The hold, Vt and size recoveries are not in ``tm``. Measured on release 1.2's
-tree, the Vt and size recovery at a 16 ps setup margin left the remade ECO at
-+9.7 ps of setup at 666 ps, under the release bar of +10 ps, and the combined
-layout already meets the power goal. Register clock gating beyond the
+The hold, Vt and size recoveries are not in ``tm``. They were measured on
+release 1.2's tree only, where the remade ECO kept +12.7 ps of setup at
+666 ps, 2.7 ps over the release bar, and hold at FF fell from +4.2 to +3.1 ps
+through wires rerouted around the downsized cells. The combined layout
+already meets the power goal without them. Register clock gating beyond the
 synthesis-inferred gates was not tried: the remaining ungated flops with a low
 duty in traffic (status read data, ingress counters, the queues' memory
 counters) draw about 1 mW in the window at 1.4 GHz, and the status read data

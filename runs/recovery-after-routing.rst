@@ -20,21 +20,27 @@ Figure                                   Release 1.2     ``hold-6``      ``vt-5`
 =======================================  ==============  ==============  ==============
 Hold buffers                             8,535           6,779           6,779
 SLVT share (``scripts/vt_share.tcl``)    17.1%           17.4%           9.0%
-Sign-off setup at SS, 666 ps             +13.5 ps        +29.3 ps        not measured
-Sign-off hold at FF                      +4.2 ps         +4.2 ps         not measured
-Sign-off setup at SS, 714 ps             +61.5 ps        not measured    not measured
-Standard-cell power in the window        67.74 mW        67.21 mW        not measured
-Leakage, all cells (standard cells)      3.388 mW        3.386 (0.292)   not measured
-Flow setup at SS, ``func``                               +29.2 ps        +16.0 ps
+Sign-off setup at SS, 666 ps             +13.5 ps        +29.3 ps        +18.9 ps
+Sign-off setup at SS, 714 ps             +61.5 ps        +77.3 ps        +66.9 ps
+Sign-off hold at FF                      +4.2 ps         +4.2 ps         +3.1 ps
+Standard-cell power in the window        67.74 mW        67.21 mW        66.42 mW
+Leakage, all cells                       3.388 mW        3.386 mW        3.324 mW
+Leakage, standard cells                                  0.292 mW        0.230 mW
+Flow setup at SS, ``func``, 666 ps                       +29.2 ps        +16.0 ps
 Flow hold at FF, TT and SS                               +3.8, +10.5,    +3.9, +10.1,
                                                          +20.7 ps        +20.3 ps
 =======================================  ==============  ==============  ==============
 
-Standard-cell power is sign-off's total less its macro power. Leakage is
-sign-off's figure, which includes the memories' 3.09 mW, and in brackets the
-standard cells' own from ``power/instances.tsv``. Release 1.2's power is its
-layout measured with the same configuration in the same window, and its
-timing is the release run's. Every hold buffer of every run is LVT.
+Standard-cell power is sign-off's total less its macro power, in the
+traffic window at 666 ps. The leakage of all cells is sign-off's figure, which
+includes the memories' 3.09 mW, and the standard cells' own is summed from
+its ``power/instances.tsv``. Release 1.2's power is its layout measured with
+the same configuration in the same window, and its timing is the release
+run's. Sign-off's hold is the same in ``func`` and ``shift`` in every run.
+Every hold buffer is LVT. The hold recovery saved 0.52 mW of standard-cell
+power (0.8%), nearly all combinational, and the Vt and size recovery 0.79 mW
+more (1.2%), of which 0.06 mW is leakage. These two levers give 1.9% of the
+10% that the plan asks of the standard cells.
 
 Hold recovery in the base flow
 ------------------------------
@@ -131,7 +137,10 @@ buffers (1,323 INVx2 to INVx1, 526 BUFx3 to BUFx2, 326 INVx3 to INVx1, 163
 BUFx4 to BUFx2, 119 BUFx12f to BUFx2). 279 hold endpoints at FF ended under
 11 ps and under where they stood with no changed cell on their paths, by up
 to 5.6 ps (a queue memory's ``wdata_in[24]``, +13.2 to +7.6 ps), as in
-``vt-3``.
+``vt-3``. Sign-off read setup +18.9 ps at 666 ps (lane 1's scaler,
+``node_multiplier[5]`` to ``product_high[31]``), the reset port's path at
++30.7 ps, and hold +3.1 ps at FF on lane 4's ``fifo_entry[2][70]``, 0.9 ps
+below ``hold-6`` for the wires moved around it.
 
 ECO guard and the trial mapping
 -------------------------------
@@ -147,42 +156,69 @@ write the guarded cells with their masters and places before any change and
 stop if one differs at the end. Neither found one.
 
 ``make eco-trial-timing`` mapped the edit on the routed base before the
-recoveries and on ``vt-3`` and timed its 83 endpoints on the global router's
+recoveries and on ``vt-5`` and timed its 83 endpoints on the global router's
 estimate:
 
 =====================================  ===============  ===============
-Worst slack of the edit's endpoints    ``5_route``      ``vt-3``
+Worst slack of the edit's endpoints    ``5_route``      ``vt-5``
 =====================================  ===============  ===============
-Setup at SS, ``func``, 666 ps          +41.4 ps         +38.9 ps
+Setup at SS, ``func``, 666 ps          +41.4 ps         +39.1 ps
 Hold at FF, ``func``                   +0.7 ps          +0.7 ps
 Hold at FF, ``shift``                  +0.7 ps          +0.7 ps
 =====================================  ===============  ===============
 
 The worst setup endpoint is ``core_rdata_held[8]``'s D pin, and the worst hold
 endpoint the SI pin of ``spare_g09_sdfhx1_0``, on the scan hop between
-spare_g09's two flops. Endpoint by endpoint the setup slack moved by -5.7 to
-+13.3 ps (mean +1.2 ps) and the hold slack by -3.1 to +2.3 ps, through the
-paths that the guard does not cover: the new flops' scan inputs and the
-estimate's own routes.
+spare_g09's two flops. Endpoint by endpoint the setup slack moved by -11.8 to
++13.1 ps (mean +1.2 ps) and the hold slack by -2.6 to +4.9 ps (mean +0.1 ps).
+The largest moves are on scan inputs timed in ``func``, which have over 300 ps,
+and on paths through the estimate's own new routes.
 
-``eco-spares-6`` remade the ECO on ``vt-3`` in metal only: 148 spares used,
-no cell added, removed, resized or moved, and its frozen check passed with
-``base_layers``. Sign-off read hold +2.0 ps at FF on the hop between
-spare_g09's two flops, against +1.7 ps in release 1.2. That hop is a bare
-wire from ``halted_clear``'s QN to ``halted``'s SI, two spare flops on one
-leaf, so neither recovery can give it more: its hold is the clock skew between
-the two flops and the wire, which only the clock tree or a cell that the ECO
-may not add would change.
+The ECO was remade on each recovered base in metal only. On ``vt-5``
+(``eco-spares-7``) it used 148 spares and added, removed, resized and moved
+no cell, and sign-off's frozen check passed with ``base_layers``::
 
-Sign-off read ``vt-3``, the run before the port margin was raised, at
-66.43 mW of standard-cell power in the 1.5 GHz window (246.36 mW less 179.93
-mW of macro power), 1.9% below release 1.2's layout, and its leakage at
-3.325 mW against 3.386 mW for ``hold-6``.
+    PASS  frozen       7 of 7 items passed, 212 s
+    PASS  slack        36 of 36 items passed, 1090 s
+    figures: period_ns=0.666 setup_slack_ns=0.012652 hold_slack_ns=0.001802 eco_cells_added_or_moved=0 eco_cells_changed=0
+
+Its goals group failed only on the bench and area figures, which come from
+groups that the run left out. Setup is +12.7 ps at 666 ps, on lane 4's scaler
+(``product_low[4]`` to ``sum[20]``), a base path that the ECO's routing moved
+from above +20 ps, where the flow read +16.0 ps on the base and +11.7 ps
+after the ECO. Hold is +1.8 ps at FF on the hop between spare_g09's two flops
+in both modes, against +1.7 ps in release 1.2. On ``vt-3`` (``eco-spares-6``)
+the same hop read +2.0 ps. The hop is a bare wire from ``halted_clear``'s QN to
+``halted``'s SI, two spare flops on one leaf, so neither recovery can give it
+more: its hold is the clock skew between the two flops and the wire's delay,
+which only the clock tree or a buffer that the ECO may not add would change.
+
+Checks of the stages
+--------------------
+
+Each check that the stages add was seen to fail once on a bad input: the hold
+recovery on a copy of the base with one hold buffer swapped to SLVT
+(``FLW-0997 Hold: 1 hold buffers are SLVT, such as hold15165``), the trial with
+an edit that changes nothing (``FLW-0986``), the guard's check against a
+listing with one master changed (``FLW-0984 ... 1 of 3632 guarded cells
+changed``), and the Vt stage's electrical check in ``vt-1`` (``FLW-0955``).
 
 Not checked
 -----------
 
-``vt-5``, the stage as committed, was not timed or measured by sign-off, and
-no ECO was made on it. Neither recovery has been run on the release 1.3
-candidate's clock tree and memory clock gates, and the candidate leaves both
-out (``runs/power-recovery.rst``).
+The runs above ran the stages one at a time, by ``make eco-guard``, ``make
+hold-recovery``, ``make vt-recovery`` and ``make layout-finish``. A whole
+``make layout LAYOUT_THREADS=4`` on commit 1b63d37 then rebuilt the base from
+the synthesized netlist in 33 minutes, 28 of them after detailed routing, and
+gave the layout of ``vt-5`` again, with equal components and nets. ``make
+eco-layout`` on it gave the ECO of ``eco-spares-7`` again. The recovered
+layouts went through
+sign-off's ``slack`` and ``power`` groups only, and the ECO through ``frozen``,
+``goals`` and ``slack`` at 1.5 GHz only. Their electrical, clock, drop,
+equivalence and own checks, and the ECO at 1.4 GHz, have not been run. Every
+figure at a memory pin is an estimate, since the memories have typical views
+only. The layouts carry release 1.2's clock tree. With the three steps,
+``make layout`` takes about 28 minutes more on four threads. The release 1.3
+candidate leaves them out (``LAYOUT_RECOVERY`` empty), so CI's flow gate and
+the candidate's layout don't run them, and neither recovery has been run on
+the candidate's clock tree and memory clock gates (``runs/power-recovery.rst``).

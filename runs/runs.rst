@@ -491,12 +491,12 @@ run. Area is the standard-cell area without fill.
      - not recorded
      - not run
      - not recorded
-   * - hold-6, vt-3
+   * - hold-6, vt-5
      - c2fc877 (release 1.2's tree)
      - base GDS, sign-off slack and power at 666 ps
-     - +29.3, +15.5 at 666 ps
+     - +29.3, +18.9 at 666 ps
      - 0
-     - +4.2, +3.3
+     - +4.2, +3.1
      - not recorded
      - not run
      - not recorded
