@@ -203,17 +203,8 @@ foreach kind {
     dict set arrivals $name [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
     lappend names $name
     set net [$iterm getNet]
-    while {$net ne "NULL" && [driver_of $net] ne "NULL"} {
-      set driver [[driver_of $net] getInst]
-      if {[string match ICG* [[$driver getMaster] getName]]} {
-        incr gated
-        break
-      }
-      set inputs [signal_inputs $driver]
-      if {[llength $inputs] != 1} {
-        break
-      }
-      set net [[lindex $inputs 0] getNet]
+    if {[clock_port $net 0] eq "" && [clock_port $net] ne ""} {
+      incr gated
     }
   }
   if {[llength $names] == 0} {
