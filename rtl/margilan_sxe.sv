@@ -72,6 +72,7 @@ module margilan_sxe #(
   logic [DESTS-1:0] xbar_valid;
   logic [DESTS*EVENT_W-1:0] xbar_data;
   logic [DESTS-1:0] queue_room;
+  logic [DESTS-1:0] xbar_granted;
 
   logic host_start;
   logic host_start_write;
@@ -168,16 +169,17 @@ module margilan_sxe #(
     .LANES           (LANES),
     .XBAR_FIFO_DEPTH (XBAR_FIFO_DEPTH)
   ) u_crossbar (
-    .clk       (core_clk),
-    .rst       (core_rst),
-    .scan_en   (scan_en),
-    .in_valid  (ev_valid),
-    .in_dest   (ev_dest),
-    .in_data   (ev_data),
-    .in_credit (ev_credit),
-    .out_valid (xbar_valid),
-    .out_data  (xbar_data),
-    .out_room  (queue_room)
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .scan_en     (scan_en),
+    .in_valid    (ev_valid),
+    .in_dest     (ev_dest),
+    .in_data     (ev_data),
+    .in_credit   (ev_credit),
+    .out_valid   (xbar_valid),
+    .out_data    (xbar_data),
+    .out_granted (xbar_granted),
+    .out_room    (queue_room)
   );
 
   // destination queues
@@ -188,6 +190,7 @@ module margilan_sxe #(
       .scan_en      (scan_en),
       .in_valid     (xbar_valid[dest]),
       .in_data      (xbar_data[dest*EVENT_W +: EVENT_W]),
+      .in_granted   (xbar_granted[dest]),
       .room         (queue_room[dest]),
       .dst_valid    (dst_valid[dest]),
       .dst_data     (dst_data[dest*EVENT_W +: EVENT_W]),

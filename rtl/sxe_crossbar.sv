@@ -13,6 +13,7 @@ module sxe_crossbar #(
   output logic [LANES-1:0]    in_credit,
   output logic [7:0]          out_valid,
   output logic [8*64-1:0]     out_data,
+  output logic [7:0]          out_granted,
   input  logic [7:0]          out_room
 );
 
@@ -79,8 +80,10 @@ module sxe_crossbar #(
     end
   end
 
-  // select and register the granted event
+  // select and register the granted event, and tell each queue of its grant
   logic [DESTS-1:0] granted;
+
+  assign out_granted = granted;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -6,6 +6,7 @@ module sxe_dest_queue (
   input  logic        scan_en,
   input  logic        in_valid,
   input  logic [63:0] in_data,
+  input  logic        in_granted,
   output logic        room,
   output logic        dst_valid,
   output logic [63:0] dst_data,
@@ -113,9 +114,10 @@ module sxe_dest_queue (
       read_address_q <= read_address_q + QUEUE_AW'(read_issue);
       occupancy_q <= occupancy_next;
 
-      // Keep room for two more events, one already granted by the crossbar and
-      // one that it may grant before it sees room fall.
-      room <= (occupancy_next <= COUNT_BITS'(CAPACITY - 2));
+      // Count the event that the crossbar grants in this cycle, which enters
+      // the queue in the next one, and keep one entry for the event that it
+      // may grant in the cycle in which it sees room.
+      room <= (occupancy_next + COUNT_BITS'(in_granted) <= COUNT_BITS'(CAPACITY - 1));
     end
   end
 

@@ -66,8 +66,9 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# macro power for the drop analysis
+# power and static drop at the slow corner of the targets (SS, 0.63 V, 100 C), with this macro power
 [power]
+corner = "SS"
 macro_mw = { fakeram7_2048x39 = 3.0, fakeram7_256x32 = 1.0, fakeregfile_64x64 = 1.5 }
 
 # sustained workload

@@ -4,6 +4,7 @@
   localparam int IDLE_LATENCY = 11;
   localparam int LOOP_HEAD = 40;
   localparam int SHORT_HEAD = 48;
+  localparam int SINGLE_HEAD = 56;
   localparam int LOOP_LENGTH = 48;
 
   // length of the stall count's lists, and the events that a stalled destination and a lane's crossbar FIFO hold
@@ -1083,6 +1084,9 @@
     logic [31:0] later;
     int port;
     int expected;
+    int messages[MAX_LANES];
+    int most;
+    int waited;
     load_loops(STALL_LENGTH);
     foreach (offsets[i]) begin
       note($sformatf("%s: events into stalled destinations, lane L to destination L + %0d", label, offsets[i]));
@@ -1107,13 +1111,64 @@
           fail($sformatf("%s: lane %0d still sends into stalled destination %0d (EVENTS %0d, then %0d)", label, lane,
                          port, stopped[lane] - start[lane], later - start[lane]));
         else if (int'(stopped[lane] - start[lane]) != expected)
-          fail($sformatf({"%s: lane %0d passed %0d events into stalled destination %0d, expected %0d ",
-                          "(%0d credits held, %0d queue entries, %0d crossbar FIFO entries)"}, label, lane,
-                         stopped[lane] - start[lane], port, expected, held[port], QUEUE_ENTRIES, CROSSBAR_ENTRIES));
+          fail($sformatf("%s: lane %0d passed %0d events into stalled destination %0d, expected %0d (%0d credits held, %0d queue entries, %0d crossbar FIFO entries)",
+                         label, lane, stopped[lane] - start[lane], port, expected, held[port], QUEUE_ENTRIES,
+                         CROSSBAR_ENTRIES));
       end
 
       // release the destinations and check every event
       for (port = 0; port < DESTINATIONS; port++) cluster_default(port);
       wait_idle(4000, label);
     end
+
+    // count again with events that reach each queue with gaps: one-node lists, lanes in turn, random gaps
+    for (int lane = 0; lane < lanes; lane++)
+      for (port = 0; port < DESTINATIONS; port++)
+        write_head(lane, SINGLE_HEAD + port, 11'(256 * lane + 128 + 2 * port), 1, int'(rng.below(32)));
+    settle_writes();
+    note($sformatf("%s: events into stalled destinations with gaps, lane L to destination L + %0d", label, offsets[0]));
+    for (port = 0; port < DESTINATIONS; port++) begin
+      slot_percent[port] = 0;
+      drain_percent[port] = 0;
+    end
+    core_cycles(4);
+    for (port = 0; port < DESTINATIONS; port++) held[port] = credits_in_block[port];
+    for (int lane = 0; lane < lanes; lane++) host_read(status_address(lane, 'h08), start[lane]);
+
+    // send each lane enough to fill the credits, the queue and its crossbar FIFO, and four more that wait in the lane
+    most = 0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      messages[lane] = held[(lane + offsets[0]) % DESTINATIONS] + QUEUE_ENTRIES + CROSSBAR_ENTRIES + 4;
+      if (messages[lane] > most) most = messages[lane];
+    end
+    send_gap_percent = 50;
+    for (int round = 0; round < most; round++)
+      for (int lane = 0; lane < lanes; lane++)
+        if (round < messages[lane]) send(lane, SINGLE_HEAD + (lane + offsets[0]) % DESTINATIONS, random_price());
+    waited = 0;
+    while ((send_queue.size() > 0 || holding) && waited < 8 * most * lanes) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (send_queue.size() > 0 || holding) fail($sformatf("%s: messages with gaps not taken", label));
+    send_gap_percent = 0;
+
+    // read the counts once the walks have stopped, and again to see that they stay
+    core_cycles(QUEUE_ENTRIES + CROSSBAR_ENTRIES + 100);
+    for (int lane = 0; lane < lanes; lane++) host_read(status_address(lane, 'h08), stopped[lane]);
+    core_cycles(100);
+    for (int lane = 0; lane < lanes; lane++) begin
+      port = (lane + offsets[0]) % DESTINATIONS;
+      expected = held[port] + QUEUE_ENTRIES + CROSSBAR_ENTRIES;
+      host_read(status_address(lane, 'h08), later);
+      if (later != stopped[lane])
+        fail($sformatf("%s: lane %0d still sends into stalled destination %0d with gaps (EVENTS %0d, then %0d)", label,
+                       lane, port, stopped[lane] - start[lane], later - start[lane]));
+      else if (int'(stopped[lane] - start[lane]) != expected)
+        fail($sformatf("%s: lane %0d passed %0d events with gaps into stalled destination %0d, expected %0d (%0d credits held, %0d queue entries, %0d crossbar FIFO entries)",
+                       label, lane, stopped[lane] - start[lane], port, expected, held[port], QUEUE_ENTRIES,
+                       CROSSBAR_ENTRIES));
+    end
+    for (port = 0; port < DESTINATIONS; port++) cluster_default(port);
+    wait_idle(4000, label);
   endtask
