@@ -144,11 +144,12 @@ Ports
      - fabric
      - Read data
 
-There are no other ports, and every input bit is used. After the minimum reset
-the control outputs are defined: ``in_ready``, ``dst_valid`` and
-``dst_link_up`` are 0, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and
-``scan_out`` is 0. ``dst_data`` carries meaning only while its ``dst_valid``
-bit is high, and ``ahb_hrdata`` only in the cycle that ends a read with OKAY.
+There are no other ports. Every input bit is used, ``scan_in`` only after scan
+insertion. After the minimum reset the control outputs are defined:
+``in_ready``, ``dst_valid`` and ``dst_link_up`` are 0, ``ahb_hreadyout`` is 1,
+``ahb_hresp`` is 0 and ``scan_out`` is 0. ``dst_data`` carries meaning only
+while its ``dst_valid`` bit is high, and ``ahb_hrdata`` only in the cycle that
+ends a read with OKAY.
 
 
 Data formats
@@ -383,7 +384,9 @@ Dispatch
 A good message reads its head entry, HEAD[lane][index], and counts as
 dispatched for its lane (``DISPATCHED[lane]`` goes up by one) at that read. It
 then joins the lane's message FIFO. A lane takes its messages in acceptance
-order.
+order. When every message is for one lane and that lane walks a long list, the
+block takes 12 of the lane's messages, the one being walked included, and
+``in_ready`` falls at the edge that accepts the twelfth.
 
 
 Expansion
@@ -406,18 +409,27 @@ An empty list emits nothing. When the walk controller takes it,
    * - Counter
      - Goes up by one when
    * - ``DISPATCHED[lane]``
-     - A good message for the lane reads its head entry
+     - A good message for the lane reads its head entry. On an idle block it
+       counts at the second edge after the edge that accepts the message
    * - ``RETIRED[lane]``
      - The last node read of a message has issued, or an empty list is taken.
-       Messages of a lane retire in dispatch order
+       A message counts four edges before the event of its last node counts
+       in ``EVENTS``, and an empty list at the edge at which ``EMPTY`` counts
+       it. Messages of a lane retire in dispatch order
    * - ``EVENTS[lane]``
-     - The lane sends an event to the crossbar
+     - The lane sends an event to the crossbar, two edges before the earliest
+       edge at which the event can launch on ``dst_valid``
    * - ``EMPTY[lane]``
-     - An empty list is taken
+     - An empty list is taken, at the later of the third edge after it counts
+       in ``DISPATCHED`` and the edge after the message ahead of it in the lane
+       counts in ``RETIRED``
    * - ``MALFORMED``
-     - A malformed message is dropped
+     - A malformed message is dropped. It counts at the edge at which a good
+       message in its place, for a lane that takes it at once, would count in
+       ``DISPATCHED``
    * - ``SEQ_GAPS``
-     - The sequence check finds a gap
+     - The sequence check finds a gap. It counts one edge after the message
+       with the gap counts in ``DISPATCHED`` or ``MALFORMED``
 
 When the block is idle, the sum of ``EVENTS`` over the lanes equals the events
 that have left on the destination ports since the last core reset.
@@ -472,13 +484,18 @@ The slave follows AHB-Lite with 32-bit word accesses only.
   ``ahb_htrans`` and ``ahb_hready`` are high.
 * OKAY ends a data phase with ``ahb_hreadyout`` high and ``ahb_hresp`` low.
   Wait states hold ``ahb_hreadyout`` low with ``ahb_hresp`` low.
+* ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 in every cycle that is not a
+  data phase of this slave.
 * ERROR takes two cycles, first ``ahb_hreadyout`` low with ``ahb_hresp`` high,
   then ``ahb_hreadyout`` high with ``ahb_hresp`` high.
 * Writes are posted into a one-entry buffer. ``ahb_hwdata`` is sampled in the
   first cycle of the data phase. A write gets OKAY after three wait states, or
-  later if the buffer is still busy then. The wait states let a fabric reset
-  stop a write whose data the master drove while going into reset (see
-  Resets).
+  later if the buffer is still busy then. The buffer is free at most 7
+  ``fabric_clk`` cycles plus 10 ``core_clk`` cycles after the OKAY of a write,
+  and at most 2 ``fabric_clk`` cycles plus 4 ``core_clk`` cycles after the OKAY
+  of a read. A write whose address phase comes after that gets exactly three
+  wait states. The wait states let a fabric reset stop a write whose data the
+  master drove while going into reset (see Resets).
 * A read inserts wait states until its data has returned across the bridge.
 * Accesses are carried out in bus order. A read is answered only after all
   earlier writes have been carried out in the core domain.
@@ -619,13 +636,17 @@ Resets
 ======
 
 The specification's minimum length of each reset is 32 ``core_clk`` cycles
-and 8 ``fabric_clk`` cycles, whichever is longer in time. Both clocks must run during a reset.
+and 8 ``fabric_clk`` cycles, whichever is longer in time. Both clocks must run
+during a reset. ``fabric_clk`` may stop outside a reset. The core domain and
+its traffic go on, and a host access in progress completes once the clock runs
+again.
 
 Core reset
 ----------
 
-* ``in_ready``, ``dst_valid`` and ``dst_link_up`` fall within 3 ``core_clk``
-  cycles after ``core_rst_n`` falls, and credits are ignored from then on.
+* ``in_ready``, ``dst_valid`` and ``dst_link_up`` fall at the same
+  ``core_clk`` edge, within 3 cycles after ``core_rst_n`` falls, and credits
+  are ignored from then on. No event is sent while ``dst_link_up`` is low.
 * Messages and events inside the block are discarded. For the messages
   accepted before ``in_ready`` fell, the events that have left form, for each
   lane and destination, the first part of the walk order. Each event that
@@ -660,6 +681,9 @@ Fabric reset
   An address phase at either of the first two ``fabric_clk`` edges that sample
   ``fabric_rst_n`` high gets ERROR. From the third edge on, accesses are served
   normally.
+* An address phase at either of the first two edges that sample
+  ``fabric_rst_n`` low is abandoned. A write taken there is not carried out,
+  and the response to either kind of access is free.
 * A transfer in progress when ``fabric_rst_n`` falls is abandoned. A write
   that had not finished, whether it was in its data phase, held for a busy
   buffer or posted with its handshake under way, is carried out once or not at
@@ -699,11 +723,13 @@ Requests that meet
    * - ``NODE_HI`` write and a NODE write
      - Carried out in bus order
    * - Clearing ``INGRESS_ENABLE`` during traffic
-     - ``in_ready`` falls a few cycles after the write reaches the core.
-       Messages accepted until then are expanded in full
+     - ``in_ready`` falls one cycle after the write takes effect in the core,
+       before a read that follows the write on the bus is answered. Messages
+       accepted until then are expanded in full
    * - Events of several lanes for one destination
-     - Granted round-robin, one per cycle. The order between lanes is free,
-       and the order within a lane is kept
+     - One event is granted per cycle. While several lanes wait, each is
+       granted once before any is granted again. Which lane goes first is
+       free, and the order within a lane is kept
    * - A message whose lane has no room
      - ``in_ready`` falls. Messages for other lanes wait behind it
    * - Credit return and event on one destination, or a credit at a full
@@ -728,11 +754,13 @@ lane per cycle, as the specification states. With a random destination for
 each node, an event waiting at the head of a lane's crossbar FIFO blocks the
 events behind it.
 
-The bench run ``+test=random_dest`` in the release run ``signoff-5`` (commit
-e91a027) measured 4.246 events per cycle with eight lanes and destinations
-drawn at random, about 0.53 of the full rate of 8. The figure moves by about
-1% from one version of the bench to the next (4.294 at commit d6f9b6e). Plan on this rate, not on one event per lane per cycle,
-for traffic whose legs are not spread across destinations.
+The bench run ``+test=random_dest`` in the release run ``signoff-5`` measured
+4.246 events per cycle with eight lanes, about 0.53 of the full rate of 8. The
+figure belongs to this traffic: lists of 1 to 24 nodes over 24-node chains, a
+random destination for each node, and 64 credits per destination that the
+cluster returns as soon as each event arrives. Plan on this rate, not on one
+event per lane per cycle, for traffic whose legs are not spread across
+destinations.
 
 
 Halted-series ECO revision

@@ -305,10 +305,12 @@ Each destination sends at most one event per cycle while it holds a credit
 from the pricing cluster. Credits are registered on entry, so a credit
 sampled at an edge can launch an event two edges later at the earliest. To run a
 destination at full rate, the cluster's pool for it must cover the cluster's
-turnaround plus these two cycles. The credit counter holds up to 127, which
-limits the pool to 127 per destination. When a queue fills, its arbiter stops
-granting, the lanes behind it stop on crossbar credits, and their walks pause.
-No event is dropped.
+turnaround plus these two cycles. The turnaround is the core cycles from the
+edge that launches an event to the edge that samples the credit the cluster
+returns for it. The credit counter holds up to 127, which limits the pool to
+127 per destination. When a queue fills, its arbiter stops granting, the lanes
+behind it stop on crossbar credits, and their walks pause. No event is
+dropped.
 
 Stall count
 -----------
@@ -1815,7 +1817,7 @@ both grades keep them.
      - at least 0.99, at most 14 cycles
 
 The memories' stated power scales with their access rate, so the 1.5 GHz
-grade takes 666/714 of it, rounded up. Every cycle at the ports is the same in
+grade takes 714/666 of it, rounded up. Every cycle at the ports is the same in
 both grades: the testbench, its 11-cycle idle latency and the behaviour at
 every port are those of the 1.4 GHz grade, so a 1.5 GHz part can stand in for
 a 1.4 GHz part without any change around it.
