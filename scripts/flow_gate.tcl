@@ -8,17 +8,17 @@ puts "Gate: [$block getName], [llength [$block getInsts]] instances"
 
 source [file join [file dirname [info script]] verdict.tcl]
 
-# Read the open items
-set pending {}
+# Read the open items with their reasons
+set pending [dict create]
 set listing [open $::env(GATE_PENDING)]
 while {[gets $listing line] >= 0} {
-  if {[regexp {^\s*(\S+)\s} "$line " -> key] && ![string match "#*" $key]} {
-    lappend pending $key
+  if {[regexp {^\s*(\S+)\s*(.*)$} $line -> key reason] && ![string match "#*" $key]} {
+    dict set pending $key $reason
   }
 }
 close $listing
 proc listed {key} {
-  expr {[lsearch -exact $::pending $key] >= 0}
+  dict exists $::pending $key
 }
 
 # Read the functional constraints again, as after the tree, and check
@@ -106,18 +106,51 @@ foreach corner [sta::corners] {
 set period [format %.0f [get_property [get_clocks core_clk] period]]
 # Slack keys name the grade and, for the ECO revision, the revision
 set revision [expr {[info exists ::env(GATE_REVISION)] ? $::env(GATE_REVISION) : ""}]
+# A listed slack item holds the worst path to its row, which names it as
+# "from START to END" and gives the miss as "by N ps". The path's start and
+# end pins must begin with START and END, and the slack must be -N or better.
 foreach {check key} {max flow_setup_slack min flow_hold_slack} {
   append key $::env(GATE_GRADE) $revision
   tee -quiet -variable slack_log "report_worst_slack -$check -digits 1"
   if {![regexp "worst slack $check (\\S+)" $slack_log -> slack]} {
     verdict slack_$check 0 "no worst slack in the report"
-  } else {
-    set detail "worst $check slack $slack ps over both corners at a core period of $period ps"
-    if {[listed $key]} {
-      append detail [expr {$slack < 0 ? ", open as $key" : ", but $key is still open"}]
-    }
-    verdict slack_$check [expr {($slack >= 0) != [listed $key]}] $detail
+    continue
   }
+  set detail "worst $check slack $slack ps over both corners at a core period of $period ps"
+  if {![listed $key]} {
+    verdict slack_$check [expr {$slack >= 0}] $detail
+    continue
+  }
+  if {$slack >= 0} {
+    verdict slack_$check 0 "$detail, but $key is still open"
+    continue
+  }
+  set reason [dict get $pending $key]
+  if {![regexp {from (\S+) to (\S+)} $reason -> listed_start listed_end] || ![regexp {by ([0-9.]+) ps} $reason -> miss]} {
+    verdict slack_$check 0 "$detail, but the row of $key gives no path (from START to END) or no figure (by N ps)"
+    continue
+  }
+  set path [lindex [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    verdict slack_$check 0 "$detail, but no worst path was found"
+    continue
+  }
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set ok 1
+  append detail ", from $start to $end"
+  if {[string first $listed_start $start] != 0 || [string first $listed_end $end] != 0} {
+    set ok 0
+    append detail ", not the path of $key (from $listed_start to $listed_end)"
+  }
+  if {$slack < -$miss} {
+    set ok 0
+    append detail ", worse than the $miss ps that $key gives"
+  }
+  if {$ok} {
+    append detail ", open as $key (by $miss ps)"
+  }
+  verdict slack_$check $ok $detail
 }
 
 if {$failures} {
