@@ -208,6 +208,75 @@ if {$violations > 0} {
 }
 global_connect
 
+# Mend hold on the edit's scan hops. Where a new flop sits on another leaf
+# than the flop ahead of it in the chain, the short hop can miss hold at FF
+# by the leaves' skew. Each hop within the margin gets the nearest unused
+# spare buffer in front of its SI pin, and the changed nets are routed again.
+# A miss anywhere else stops the stage.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set mended 0
+for {set round 1} {$round <= 2} {incr round} {
+  time_layout $::env(RESULTS_DIR)/eco_hold.spef
+  set hops {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set slack [get_property $path slack]
+    set end [get_full_name [get_property $path endpoint]]
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$iterm eq "" || $iterm eq "NULL" || [[$iterm getMTerm] getName] ne "SI" || \
+      [lsearch -exact $::eco_nets [$iterm getNet]] < 0} {
+      if {$slack < 0} {
+        utl::error FLW 977 "ECO: hold misses by [format %.1f [expr {-$slack}]] ps at $end, outside the edit's scan hops"
+      }
+      continue
+    }
+    if {[lsearch -exact $hops $iterm] < 0} {
+      lappend hops $iterm
+      puts [format "ECO: scan hop into %s holds by %.1f ps, under the %s ps margin" $end $slack $hold_margin]
+    }
+  }
+  if {[llength $hops] == 0} {
+    break
+  }
+  if {$round == 2} {
+    utl::error FLW 978 "ECO: [llength $hops] scan hops still within the hold margin after their buffers"
+  }
+  global_route -start_incremental
+  foreach iterm $hops {
+    set flop [$iterm getInst]
+    set input [$iterm getNet]
+    set point [pin_center $flop SI]
+    set spare [take_spare BUFx2_ASAP7_75t_L $point]
+    eco_connect $spare A $input
+    set output [eco_net "[cell_name $flop]_scan_hold"]
+    eco_connect $spare Y $output
+    eco_connect $flop SI $output
+    $spare setDoNotTouch 1
+    lappend ::eco_cells $spare
+    dict set ::spare_roles $spare [list "scan hold buffer" $point]
+    incr mended
+    foreach net [list $input $output] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_hold_congestion.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 970 "ECO: the design has unrouted nets"
+  }
+  set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $drc]]
+  close $drc
+  puts "ECO: $violations router violations after the scan hold buffers"
+  if {$violations > 0} {
+    utl::error FLW 971 "ECO: $violations router violations, see 5_route_drc.rpt"
+  }
+  global_connect
+}
+puts "ECO: $mended scan hold buffers on spares"
+
 # Count added, removed, resized and moved cells against the base, fill included
 set added {}
 set resized {}
