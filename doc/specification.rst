@@ -294,10 +294,13 @@ Destination queues and credits
 
 Each destination arbiter grants one lane per cycle, round-robin among the
 lanes whose FIFO head is for that destination, and only while the queue reports
-room for one more event. The room signal is registered and keeps a margin for
-the event already in flight to the queue. A queue holds 64 events in all,
-counting the two in its output stage, so two words of its memory are never
-used. The output stage keeps the queue memory off the path to the port, and
+room for one more event. The room signal is registered. The queue counts the
+events it holds plus the event that the arbiter grants in the current cycle,
+which enters the queue one cycle later, and reports room while that count is
+63 or less, so the one event that the arbiter may grant in the cycle in which
+it sees room still fits. A queue holds 64 events in all, counting the two in
+its output stage, whether its events arrive on consecutive cycles or with
+gaps, so two words of its memory are never used. The output stage keeps the queue memory off the path to the port, and
 it also means the queue never reads an entry in the cycle in which that entry
 is written.
 
@@ -325,7 +328,11 @@ stay. A crossbar credit or a queue entry that is lost leaves the count short.
 
 The base bench makes this count at the end of ``test=random``, after the run's
 random traffic and core resets, for every pair of lane and destination (lane
-L to destination L + k, for k from 0 to 7).
+L to destination L + k, for k from 0 to 7). It then counts again with events
+that reach each queue with gaps: each lane sends one-node lists, the lanes in
+turn with random gaps, and the credits held plus 84 messages per lane. A
+queue that holds back an entry for a grant that is not in flight leaves this
+count one short.
 
 Throughput
 ----------
@@ -996,8 +1003,9 @@ the east edge and the ingress along the west edge each have a column over
 them. Each bump is modelled as feed points on each M9 strap of its net that
 passes under its pad, not as a single point, which gives 95 VDD and 114 VSS
 points. By estimate, one point per bump at a 50 um pitch would use the whole
-3% budget in the central band. Sign-off computes the drop at the typical
-corner with the workload's activity. The bump pitch and pad width are the
+3% budget in the central band. Sign-off computes the drop at the slow corner
+(SS, 0.63 V, 100 C), with the workload's activity and the memories' stated
+power drawn at 0.63 V. The bump pitch and pad width are the
 block's assumptions and must be confirmed with chip integration.
 
 Over the macros the grid carries its own M7 straps, joined to M6 below and
@@ -1137,11 +1145,11 @@ the ECO's trial mapping names the paths that the recoveries leave alone, then
 hold buffers are recovered, and then SLVT and oversized cells.
 ``LAYOUT_RECOVERY`` names the recoveries that run (``hold vt`` for both), and
 ``make hold-recovery`` and ``make vt-recovery`` run one of them alone on the
-results of the stage before it. The release 1.3 candidate runs none of them:
-it meets its power goal without them, they were measured on release 1.2's
-clock tree only, and the ECO remade on the recovered base kept +12.7 ps of
-setup at 666 ps, close to the release bar (run records *Recovery after
-routing* and *Power recovery*).
+results of the stage before it. The layout of release 1.3 runs none of them.
+They were measured on release 1.2's clock tree only, at commit c2fc877, and
+the ECO remade on the recovered base kept +12.7 ps of setup at 666 ps, close
+to the release bar (run records *Recovery after routing* and *Power
+recovery*).
 
 Hold buffer recovery
 ~~~~~~~~~~~~~~~~~~~~
@@ -1467,9 +1475,9 @@ behind a clock gate, and stops if there is none. No clock net changes.
 * ``write_flags`` and ``halt_clear[7:0]`` take spare flops of the groups at
   ``sxe_host_regs``, on ungated leaves of the central band's taps.
 
-The table gives the leaves as built in the ECO layout of release 1.2 (run
-``release-1.2``, commit eb2a674), as the ECO layout stage prints them in its
-log, one line for each flop that it takes (``6_0_eco.log``). The ECO keeps
+The table gives the leaves as built in the ECO layout of release 1.3 (run
+``release-1.3``), as the ECO layout stage prints them in its log, one line
+for each flop that it takes (``6_0_eco.log``). The ECO keeps
 the same leaves at both speed grades, since both sign off one layout.
 
 .. list-table::
@@ -1481,79 +1489,79 @@ the same leaves at both speed grades, since both sign off one layout.
      - Leaf
    * - ``u_host_regs.write_flags$_DFFE_PP_``
      - ``spare_g26_sdfhx1_1``
-     - ``clknet_leaf_18_clock_tap_central0_net``
+     - ``clknet_leaf_36_clock_tap_central0_net``
    * - ``u_host_regs.halt_clear[0]$_DFF_P_``
-     - ``spare_g26_sdfhx1_0``
-     - ``clknet_leaf_18_clock_tap_central0_net``
+     - ``spare_g28_sdfhx1_1``
+     - ``clknet_leaf_36_clock_tap_central0_net``
    * - ``u_host_regs.halt_clear[1]$_DFF_P_``
      - ``spare_g27_sdfhx1_1``
-     - ``clknet_leaf_19_clock_tap_central0_net``
+     - ``clknet_leaf_33_clock_tap_central0_net``
    * - ``u_host_regs.halt_clear[2]$_DFF_P_``
-     - ``spare_g27_sdfhx1_0``
-     - ``clknet_leaf_19_clock_tap_central0_net``
+     - ``spare_g26_sdfhx1_0``
+     - ``clknet_leaf_36_clock_tap_central0_net``
    * - ``u_host_regs.halt_clear[3]$_DFF_P_``
-     - ``spare_g24_sdfhx1_1``
-     - ``clknet_leaf_19_clock_tap_central0_net``
-   * - ``u_host_regs.halt_clear[4]$_DFF_P_``
-     - ``spare_g24_sdfhx1_0``
-     - ``clknet_leaf_19_clock_tap_central0_net``
-   * - ``u_host_regs.halt_clear[5]$_DFF_P_``
-     - ``spare_g25_sdfhx1_1``
-     - ``clknet_leaf_21_clock_tap_central0_net``
-   * - ``u_host_regs.halt_clear[6]$_DFF_P_``
-     - ``spare_g25_sdfhx1_0``
-     - ``clknet_leaf_21_clock_tap_central0_net``
-   * - ``u_host_regs.halt_clear[7]$_DFF_P_``
      - ``spare_g28_sdfhx1_0``
-     - ``clknet_leaf_20_clock_tap_central0_net``
+     - ``clknet_leaf_36_clock_tap_central0_net``
+   * - ``u_host_regs.halt_clear[4]$_DFF_P_``
+     - ``spare_g27_sdfhx1_0``
+     - ``clknet_leaf_33_clock_tap_central0_net``
+   * - ``u_host_regs.halt_clear[5]$_DFF_P_``
+     - ``spare_g29_sdfhx1_1``
+     - ``clknet_leaf_33_clock_tap_central0_net``
+   * - ``u_host_regs.halt_clear[6]$_DFF_P_``
+     - ``spare_g29_sdfhx1_0``
+     - ``clknet_leaf_33_clock_tap_central0_net``
+   * - ``u_host_regs.halt_clear[7]$_DFF_P_``
+     - ``spare_g24_sdfhx1_0``
+     - ``clknet_leaf_35_clock_tap_central0_net``
    * - ``g_lane[0].u_lane.halted_clear$_DFF_P_``
      - ``spare_g00_sdfhx1_1``
-     - ``clknet_leaf_51_clock_branch_lane0_net``
+     - ``clknet_leaf_41_clock_branch_lane0_net``
    * - ``g_lane[0].u_lane.halted$_DFF_P_``
      - ``spare_g00_sdfhx1_0``
-     - ``clknet_leaf_51_clock_branch_lane0_net``
+     - ``clknet_leaf_41_clock_branch_lane0_net``
    * - ``g_lane[1].u_lane.halted_clear$_DFF_P_``
      - ``spare_g03_sdfhx1_1``
-     - ``clknet_leaf_101_clock_branch_lane1_net``
+     - ``clknet_leaf_49_clock_branch_lane1_net``
    * - ``g_lane[1].u_lane.halted$_DFF_P_``
      - ``spare_g03_sdfhx1_0``
-     - ``clknet_leaf_101_clock_branch_lane1_net``
+     - ``clknet_leaf_49_clock_branch_lane1_net``
    * - ``g_lane[2].u_lane.halted_clear$_DFF_P_``
      - ``spare_g06_sdfhx1_1``
-     - ``clknet_leaf_31_clock_branch_lane2_net``
+     - ``clknet_leaf_47_clock_branch_lane2_net``
    * - ``g_lane[2].u_lane.halted$_DFF_P_``
      - ``spare_g06_sdfhx1_0``
-     - ``clknet_leaf_31_clock_branch_lane2_net``
+     - ``clknet_leaf_47_clock_branch_lane2_net``
    * - ``g_lane[3].u_lane.halted_clear$_DFF_P_``
      - ``spare_g09_sdfhx1_1``
-     - ``clknet_leaf_34_clock_branch_lane3_net``
+     - ``clknet_leaf_42_clock_branch_lane3_net``
    * - ``g_lane[3].u_lane.halted$_DFF_P_``
      - ``spare_g09_sdfhx1_0``
-     - ``clknet_leaf_43_clock_branch_lane3_net``
+     - ``clknet_leaf_41_clock_branch_lane3_net``
    * - ``g_lane[4].u_lane.halted_clear$_DFF_P_``
      - ``spare_g12_sdfhx1_1``
-     - ``clknet_leaf_47_clock_branch_lane4_net``
+     - ``clknet_leaf_24_clock_branch_lane4_net``
    * - ``g_lane[4].u_lane.halted$_DFF_P_``
-     - ``spare_g12_sdfhx1_0``
-     - ``clknet_leaf_47_clock_branch_lane4_net``
+     - ``spare_g13_sdfhx1_1``
+     - ``clknet_leaf_24_clock_branch_lane4_net``
    * - ``g_lane[5].u_lane.halted_clear$_DFF_P_``
      - ``spare_g15_sdfhx1_1``
-     - ``clknet_leaf_38_clock_branch_lane5_net``
+     - ``clknet_leaf_39_clock_branch_lane5_net``
    * - ``g_lane[5].u_lane.halted$_DFF_P_``
      - ``spare_g15_sdfhx1_0``
-     - ``clknet_leaf_38_clock_branch_lane5_net``
+     - ``clknet_leaf_39_clock_branch_lane5_net``
    * - ``g_lane[6].u_lane.halted_clear$_DFF_P_``
      - ``spare_g18_sdfhx1_1``
-     - ``clknet_leaf_99_clock_branch_lane6_net``
+     - ``clknet_leaf_58_clock_branch_lane6_net``
    * - ``g_lane[6].u_lane.halted$_DFF_P_``
      - ``spare_g18_sdfhx1_0``
-     - ``clknet_leaf_99_clock_branch_lane6_net``
+     - ``clknet_leaf_58_clock_branch_lane6_net``
    * - ``g_lane[7].u_lane.halted_clear$_DFF_P_``
      - ``spare_g21_sdfhx1_1``
-     - ``clknet_leaf_97_clock_branch_lane7_net``
+     - ``clknet_leaf_70_clock_branch_lane7_net``
    * - ``g_lane[7].u_lane.halted$_DFF_P_``
-     - ``spare_g21_sdfhx1_0``
-     - ``clknet_leaf_97_clock_branch_lane7_net``
+     - ``spare_g22_sdfhx1_1``
+     - ``clknet_leaf_70_clock_branch_lane7_net``
 
 No added flop joins a gate that serves unreset storage. The added flops are
 joined to core chains 0 to 14 in metal, after the register beside which each
@@ -1563,6 +1571,16 @@ inverter follows its length's parity. To keep each chain's parity, the added
 flops are joined in pairs, the two of a pair next to each other in one chain,
 and a flop left without a partner gets a spare inverter between its QN and
 the next scan input. The two flops of a lane form a natural pair.
+
+A hop of an edited chain is short, and where its two flops sit on leaves
+whose arrivals differ by more than the hop's delay it can miss hold at FF.
+After routing, the ECO stage times both corners on the extracted wires and
+puts the nearest unused spare buffer in front of the SI pin of each edited
+hop that holds by less than the flow's hold margin of 5 ps, and routes those
+nets again. Any other hold miss stops the stage. In release 1.3 two hops take
+a buffer: lane 3's pair (``spare_g09_sdfhx1_1`` to ``spare_g09_sdfhx1_0``,
+-1.8 ps before) and the hop from the last strobe flop after
+``u_host_regs.write_head`` into ``u_host_regs.write_mult`` (-1.5 ps before).
 
 Spares used
 -----------
@@ -1656,9 +1674,10 @@ and two or three cells in the status bit's mux.
 The ECO therefore needs well under half of the 300 cells that the
 specification allows. The limit applies to the layout, not to these figures.
 The layout edit is made on spares in the metal and via layers alone. The ECO
-layout of release 1.2 (run ``release-1.2``, commit eb2a674) used 148 spares,
-140 for the logic and 8 as slew buffers, and added, removed, resized and moved
-no cell, as the stage's list of used spares (``eco_cells.txt``) gives them. Changed cells are
+layout of release 1.3 (run ``release-1.3``) used 141 spares, 132 for the
+logic, 7 as slew buffers and 2 as scan hold buffers, and added, removed,
+resized and moved no cell, as the stage's list of used spares
+(``eco_cells.txt``) gives them. Changed cells are
 counted as the sign-off command's ``[frozen]`` check counts them against the
 routed base layout, fillers included. The limit of 300 applies to the sum of
 its figures ``cells_added`` and ``cells_moved``, and the revision's own goal

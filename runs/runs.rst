@@ -509,6 +509,24 @@ run. Area is the standard-cell area without fill.
      - not recorded
      - not run
      - 16,617, 16,617
+   * - queue-1
+     - 0437f76
+     - both GDS, flow gate at 714 and 666 ps
+     - +25.5, +17.5 at 666 ps
+     - 0
+     - +2.4, -1.8 then +2.4
+     - 1 track on 1 edge
+     - 0
+     - not recorded
+   * - rec5
+     - 0437f76 (queue-1's layouts)
+     - sign-off slack, power, size, placement, routing, exceptions and record
+     - +32.4, +31.9 at 666 ps
+     - 0
+     - +4.4, +4.4
+     - not recorded
+     - not run
+     - 16,727, 16,727
 
 The records give the cause and fix of each step.
 
@@ -583,6 +601,9 @@ hold-6, vt-1      ``runs/recovery-after-routing.rst``: hold, Vt and size recover
 to 5              after routing with the ECO guard
 tm, rec4          ``runs/power-recovery.rst``: the release 1.3 candidate, its
                   record and the remade ECO's hold miss
+queue-1, rec5     ``runs/queue-room.rst``: the queue's 64th entry, the drop at the
+                  slow corner, the flow gate's listed slack and the ECO's scan
+                  hold buffers, laid out again, and their record
 ================  ================================================================
 
 Releases
