@@ -40,8 +40,8 @@ Latency to the first event     11 cycles                 11 + k cycles when the
                                                          first k legs are dropped
 Sign-off                       Passed at both grades     Passed at both grades
                                in the release run        in the release run
-                               ``release-1.2``           ``release-1.2``
-Spare cells                    3,360, listed in the      3,212 left unused, listed
+                               ``release-1.3``           ``release-1.3``
+Spare cells                    3,390, listed in the      3,249 left unused, listed
                                hand-off                  in the hand-off
 Hand-off views                 Built, see Hand-off       Built, see Hand-off
                                views                     views
@@ -96,40 +96,30 @@ with ``scan_en`` high.
 The block's own clock trees delay each clock from its pin to the registers.
 Balance the chip's clock tree to the mean arrival at the port registers, which
 the hand-off timing views include. The table gives the mean arrivals at the
-port registers of each interface on the base layout of release 1.2 (commit
-eb2a674), from ``make clock-latency`` read with sign-off's own extraction of
-that layout. Each register's arrival is taken midway between its early and its
-late arrival, as sign-off takes it.
+port registers of each interface on the base layout of release 1.3 (run
+``release-1.3``), from ``make clock-latency`` read with sign-off's own
+extraction of that layout. Each register's arrival is taken midway between
+its early and its late arrival, as sign-off takes it.
 
 =====================  ==============  ==========  ==========  ==========
 Port registers         Clock           SS          TT          FF
 =====================  ==============  ==========  ==========  ==========
-Ingress (253)          ``core_clk``    415.8 ps    325.2 ps    272.5 ps
-Credits (8)            ``core_clk``    414.6 ps    324.3 ps    272.0 ps
-``dst_link_up`` (1)    ``core_clk``    410.0 ps    321.4 ps    270.1 ps
-Destinations (520)     ``core_clk``    418.5 ps    327.3 ps    274.6 ps
-Host (88)              ``fabric_clk``  207.1 ps    155.7 ps    125.8 ps
+Ingress (253)          ``core_clk``    400.2 ps    310.1 ps    257.9 ps
+Credits (8)            ``core_clk``    403.1 ps    311.5 ps    258.3 ps
+``dst_link_up`` (1)    ``core_clk``    398.0 ps    308.3 ps    256.1 ps
+Destinations (520)     ``core_clk``    405.9 ps    312.9 ps    259.4 ps
+Host (88)              ``fabric_clk``  163.7 ps    122.7 ps    99.3 ps
 =====================  ==============  ==========  ==========  ==========
 
 The ECO revision's arrivals are within 0.3 ps of these at every interface and
 corner, since the ECO leaves the clock tree as it is and its 25 flops are
 spare flops that were sinks of the tree already. Each port register lies
-within 16.0 ps of its interface's mean at SS, and sign-off's port skew, taken
-against the mean arrival of all the clock's registers (419.3 ps at SS), is
-15.2 ps against its limit of 35.7 ps at 1.4 GHz and 33.3 ps at 1.5 GHz
-(``release-1.2``). The arrivals follow the layout, so balance the chip to the
-figures of the layout that you take.
-
-The record of release 1.2 read about 10 ps higher (427.2 ps at the ingress
-and 429.9 ps at the destinations at SS). It took each register's late
-arrival, which carries the constraints' 5% late derate and reads 29.6 ps above
-the midway arrival at SS, on the flow's own extraction, which reads 19.2 ps
-below sign-off's. Most of the latter lies in the trunk wire from
-``clock_trunk_0`` to ``clock_trunk_1``, to which the flow's extraction gives
-34.5 fF against sign-off's 37.9 fF at the same 3.46 kohm. The record now takes
-the midway arrival. ``make clock-latency`` still reads the flow's extraction,
-on which it gives about 18 ps less than the table (398.0 ps at the ingress at
-SS), so take the table or sign-off's figures for the chip.
+within 19.3 ps of its interface's mean at SS, and sign-off's port skew, taken
+against the mean arrival of all the clock's registers (402.4 ps at SS), is
+22.8 ps against its limit of 35.7 ps at 1.4 GHz and 33.3 ps at 1.5 GHz
+(``release-1.3``). The arrivals follow the layout, so balance the chip to the
+figures of the layout that you take. ``make clock-latency`` reads the flow's
+own extraction, on which the arrivals at SS come out within 4 ps of the table.
 
 Each reset is active low, asynchronous at the port and synchronized inside the
 block. Hold each reset low for at least 32 ``core_clk`` cycles and 8
@@ -195,13 +185,12 @@ Feed points                       95 on VDD and 114 on VSS
 ================================  ============================================
 
 The static drop was planned within 3% per rail with 3 mW per node memory,
-1 mW per head table and 1.5 mW per queue, and the release run
-``release-1.2`` measured 2.68% on VDD and 2.56% on VSS at 1.4 GHz, and 2.86%
-and 2.74% at 1.5 GHz, where the memories' stated power scales with the access
-rate. Because the drops of the chip's grid
-and the block's grid add, the chip must hold its own share of the drop budget
-at these points. The ECO revision adds no cell and leaves the grid as it
-is.
+1 mW per head table and 1.5 mW per queue. Sign-off computes it at the slow
+corner (SS, 0.63 V, 100 C), where 3% is 18.9 mV, and the release run
+``release-1.3`` measured 1.31% on VDD (8.2 mV) and 0.87% on VSS at 1.4 GHz, and 1.41% (8.9 mV) and 0.92% at 1.5 GHz, where the memories' stated power scales
+with the access rate. Because the drops of the chip's grid and the block's
+grid add, the chip must hold its own share of the drop budget at these
+points. The ECO revision adds no cell and leaves the grid as it is.
 
 Hand-off views
 ==============
@@ -272,16 +261,15 @@ Before it passes a revision, ``make handoff`` checks that:
 * the same comparison rejects a copy of the abstract in which ``dst_data[0]``
   is moved by 1 um.
 
-``make handoff`` in the clone of the release run ``release-1.2`` (commit
-eb2a674) passed on both revisions, with these clock-to-output delays of
-``dst_valid[0]``.
+``make handoff`` in the clone of the release run ``release-1.3`` passed on
+both revisions, with these clock-to-output delays of ``dst_valid[0]``.
 
 =========  ================  ================
 Corner     Base revision     ECO revision
 =========  ================  ================
-SS         535.5 ps          535.6 ps
-TT         403.7 ps          403.7 ps
-FF         327.7 ps          327.8 ps
+SS         573.4 ps          573.4 ps
+TT         427.5 ps          427.6 ps
+FF         342.9 ps          343.0 ps
 =========  ================  ================
 
 The pin script places every pin at a position that follows from the
@@ -301,15 +289,15 @@ Estimates
 The memories have a typical timing view only, which the flow and sign-off use
 at SS and FF as well, and a stated power instead of a characterized one.
 Every figure that rests on them is an estimate. In the release run
-``release-1.2`` these are:
+``release-1.3`` these are:
 
 * setup and hold slack on paths into and out of the memories,
-* the memories' clock arrival, 437.3 ps on average at SS against 419.3 ps for
+* the memories' clock arrival, 421.5 ps on average at SS against 402.4 ps for
   the core registers (``make clock-latency`` on sign-off's extraction),
-* the static drop, 2.68% on VDD and 2.56% on VSS at 1.4 GHz, and 2.86% and
-  2.74% at 1.5 GHz,
-* the power of the TT workload, 199.5 mW with 167.7 mW of it in the macros at
-  1.4 GHz, and 213.1 mW with 179.7 mW in the macros at 1.5 GHz.
+* the static drop, 1.31% on VDD (8.2 mV) and 0.87% on VSS at 1.4 GHz, and 1.41% (8.9 mV) and 0.92% at 1.5 GHz,
+* the power of the workload's traffic window at SS, 129.2 mW with 79.3 mW of
+  it in the macros at 1.4 GHz, and 138.6 mW with 84.9 mW in the macros at
+  1.5 GHz.
 
 The hand-off timing views do not rest on the memories' views. The session that
 writes each of them counts the port paths into or out of a memory, and

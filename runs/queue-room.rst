@@ -33,7 +33,10 @@ destination rate stayed at 4.246 events per cycle.
 The locked limits of both grades now set ``[power] corner = "SS"``, so power
 and the static drop are computed at the slow corner of the targets (SS,
 0.63 V, 100 C) and the drop is held to 3% of 0.63 V, 18.9 mV. Before, the
-drop check took the typical corner and allowed 21.0 mV.
+drop check took the typical corner and allowed 21.0 mV. On the new layouts
+the release run ``release-1.3`` read 1.31% on VDD (8.2 mV) and 0.87% on VSS at
+1.4 GHz, and 1.41% (8.9 mV) and 0.92% at 1.5 GHz. Where the worst points
+now lie was not read.
 
 The flow gate decided a listed slack item by ``(slack >= 0) != listed``, so a
 listed hold miss passed at any slack on any path. A slack row must now name

@@ -527,6 +527,15 @@ run. Area is the standard-cell area without fill.
      - not recorded
      - not run
      - 16,727, 16,727
+   * - release-1.3
+     - f29cd75
+     - both GDS from a fresh clone, whole sign-off of both revisions at both grades, own checks, hand-off
+     - +32.4, +31.9 at 666 ps
+     - 0
+     - +4.4, +4.4
+     - 1 track on 1 edge
+     - 0
+     - 16,727, 16,727
 
 The records give the cause and fix of each step.
 
@@ -604,6 +613,9 @@ tm, rec4          ``runs/power-recovery.rst``: the release 1.3 candidate, its
 queue-1, rec5     ``runs/queue-room.rst``: the queue's 64th entry, the drop at the
                   slow corner, the flow gate's listed slack and the ECO's scan
                   hold buffers, laid out again, and their record
+release-1.3       ``runs/release-1.3.rst``: the release run of both revisions at
+                  both grades under the release bars, SIGNOFF PASS, own checks and
+                  hand-off
 ================  ================================================================
 
 Releases
@@ -619,4 +631,8 @@ Tag          Commit         Release run's commit
 release-1.0  42a183f        6d60e38
 release-1.1  523f8e6        55afa05
 release-1.2  850079c        eb2a674
+release-1.3  the commit     f29cd75
+             after f29cd75
+             that adds this
+             row
 ===========  =============  ====================
