@@ -192,31 +192,38 @@ foreach net $::eco_nets {
   }
 }
 puts "ECO: wires of $cleared nets taken up"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 970 "ECO: the design has unrouted nets"
+
+# Route the nets whose wires were taken up, and stop on an unrouted net or a
+# router violation
+proc route_edit {congestion_report} {
+  global_route -end_incremental -congestion_report_file $congestion_report
+  set_propagated_clock [all_clocks]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  if {![design_is_routed]} {
+    utl::error FLW 970 "ECO: the design has unrouted nets"
+  }
+  set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $drc]]
+  close $drc
+  puts "ECO: $violations router violations"
+  if {$violations > 0} {
+    utl::error FLW 971 "ECO: $violations router violations, see 5_route_drc.rpt"
+  }
+  global_connect
 }
-set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $drc]]
-close $drc
-puts "ECO: $violations router violations"
-if {$violations > 0} {
-  utl::error FLW 971 "ECO: $violations router violations, see 5_route_drc.rpt"
-}
-global_connect
+route_edit $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Mend hold on the edit's scan hops. Where a new flop sits on another leaf
 # than the flop ahead of it in the chain, the short hop can miss hold at FF
 # by the leaves' skew. Each hop within the margin gets the nearest unused
 # spare buffer in front of its SI pin, and the changed nets are routed again.
-# A miss anywhere else stops the stage.
+# A miss anywhere else stops the stage. The last timing is that of the
+# final ECO layout.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set mended 0
 for {set round 1} {$round <= 2} {incr round} {
-  time_layout $::env(RESULTS_DIR)/eco_hold.spef
+  set eco_timing [time_layout $::env(RESULTS_DIR)/eco_edit.spef]
   set hops {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
     set slack [get_property $path slack]
@@ -261,19 +268,7 @@ for {set round 1} {$round <= 2} {incr round} {
       }
     }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_hold_congestion.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-  if {![design_is_routed]} {
-    utl::error FLW 970 "ECO: the design has unrouted nets"
-  }
-  set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $drc]]
-  close $drc
-  puts "ECO: $violations router violations after the scan hold buffers"
-  if {$violations > 0} {
-    utl::error FLW 971 "ECO: $violations router violations, see 5_route_drc.rpt"
-  }
-  global_connect
+  route_edit $::env(REPORTS_DIR)/eco_hold_congestion.rpt
 }
 puts "ECO: $mended scan hold buffers on spares"
 
@@ -366,8 +361,8 @@ close $left
 check_spares "ECO"
 puts "ECO: $used listed spares used"
 
-# Time the ECO on its extracted wires, the whole design and each used spare
-set eco_timing [time_layout $::env(RESULTS_DIR)/eco_edit.spef]
+# Report the ECO's timing on its extracted wires, the whole design and each
+# used spare
 set report [open $::env(REPORTS_DIR)/eco_timing.txt w]
 puts $report [format "%-8s %-24s %12s %12s" corner figure base ECO]
 foreach corner $corners {
