@@ -96,9 +96,10 @@ with ``scan_en`` high.
 The block's own clock trees delay each clock from its pin to the registers.
 Balance the chip's clock tree to the mean arrival at the port registers, which
 the hand-off timing views include. The table gives the mean arrivals at the
-port registers of each interface on the base layout of release 1.3 (run
-``release-1.3``), from ``make clock-latency`` read with sign-off's own
-extraction of that layout. Each register's arrival is taken midway between
+port registers of each interface on the base layout of release 1.3, from
+``make clock-latency`` read with sign-off's own extraction of that layout in
+the record run ``rec5`` (the layout of ``queue-1``, which the release run
+built again byte for byte). Each register's arrival is taken midway between
 its early and its late arrival, as sign-off takes it.
 
 =====================  ==============  ==========  ==========  ==========
@@ -187,8 +188,9 @@ Feed points                       95 on VDD and 114 on VSS
 The static drop was planned within 3% per rail with 3 mW per node memory,
 1 mW per head table and 1.5 mW per queue. Sign-off computes it at the slow
 corner (SS, 0.63 V, 100 C), where 3% is 18.9 mV, and the release run
-``release-1.3`` measured 1.31% on VDD (8.2 mV) and 0.87% on VSS at 1.4 GHz, and 1.41% (8.9 mV) and 0.92% at 1.5 GHz, where the memories' stated power scales
-with the access rate. Because the drops of the chip's grid and the block's
+``release-1.3`` measured 1.31% on VDD (8.2 mV) and 0.87% on VSS at 1.4 GHz,
+and 1.41% (8.9 mV) and 0.92% at 1.5 GHz, where the memories' stated power
+scales with the access rate. Because the drops of the chip's grid and the block's
 grid add, the chip must hold its own share of the drop budget at these
 points. The ECO revision adds no cell and leaves the grid as it is.
 
@@ -293,8 +295,10 @@ Every figure that rests on them is an estimate. In the release run
 
 * setup and hold slack on paths into and out of the memories,
 * the memories' clock arrival, 421.5 ps on average at SS against 402.4 ps for
-  the core registers (``make clock-latency`` on sign-off's extraction),
-* the static drop, 1.31% on VDD (8.2 mV) and 0.87% on VSS at 1.4 GHz, and 1.41% (8.9 mV) and 0.92% at 1.5 GHz,
+  the core registers (``make clock-latency`` on sign-off's extraction in
+  ``rec5``),
+* the static drop, 1.31% on VDD (8.2 mV) and 0.87% on VSS at 1.4 GHz, and
+  1.41% (8.9 mV) and 0.92% at 1.5 GHz,
 * the power of the workload's traffic window at SS, 129.2 mW with 79.3 mW of
   it in the macros at 1.4 GHz, and 138.6 mW with 84.9 mW in the macros at
   1.5 GHz.

@@ -32,7 +32,11 @@ run's own ``make handoff`` after the sign-off runs passed again.
 
 Its synthesized netlist, both routed DEFs and both routed netlists are equal,
 byte for byte, to those of ``queue-1``, which the same commit's flow built
-in the development folder.
+in the development folder. Commit 24a57d0 adds this record and the documents
+to f29cd75. Commit 7c334c3 then folds the ECO stage's two routing steps into
+one procedure and takes its final timing from the last hold check. Its ECO
+layout, netlist, used spares and timing report are byte for byte those of the
+release.
 
 Verdicts
 --------

@@ -631,8 +631,5 @@ Tag          Commit         Release run's commit
 release-1.0  42a183f        6d60e38
 release-1.1  523f8e6        55afa05
 release-1.2  850079c        eb2a674
-release-1.3  the commit     f29cd75
-             after f29cd75
-             that adds this
-             row
+release-1.3  24a57d0        f29cd75
 ===========  =============  ====================
